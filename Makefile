@@ -123,7 +123,7 @@ $(STAMP_DIR)/plan: FORCE $(SYNTH_NET) $(SYNTH_DIR)/report.txt
 	$(call stamp,$(SYNTH_NET) flow/floorplan.py $(PIN_ORDERS),$(FLOORPLAN_OPTIONS))
 
 FLOORPLAN_OPTIONS = --utilization $(UTILIZATION) --aspect $(ASPECT) $(if $(CORE_SIZE),--core $(CORE_SIZE)) \
-  --core-margin $(CORE_MARGIN) --pair-gap $(PAIR_GAP) --min-channel $(MIN_CHANNEL) --halo $(MACRO_HALO) \
+  --core-margin $(CORE_MARGIN) --pair-gap $(PAIR_GAP) --row-gap $(TILE_ROW_GAP) --min-channel $(MIN_CHANNEL) --halo $(MACRO_HALO) \
   --pin-pitch $(PIN_PITCH) --west-pin-pitch $(WEST_PIN_PITCH) \
   --pin-inset $(PIN_INSET) --macro-pin-clearance $(MACRO_PIN_GAP)
 

@@ -197,12 +197,15 @@ def plan(args):
     top = snap(core[3], MACRO_Y_STEP, "down")
     x = core[0]
     channels = []
+    # The lower row stands one gap down, because an upper macro's lowest
+    # M4 pin lies closer than the M4 spacing to the lower macro's obstruction
+    # when the rows abut.
     for pair in range(3):
         for bank in range(2):
-            y = top - (bank + 1) * tile_h
+            y = top - (bank + 1) * tile_h - bank * args.row_gap
             put(tile[(bank, 2 * pair)], x, y, "MY", f"tile bank {bank}")
             put(tile[(bank, 2 * pair + 1)], x + tile_w + channel, y, "R0", f"tile bank {bank}")
-        channels.append([round(x + tile_w, 4), round(top - 2 * tile_h, 4), round(x + tile_w + channel, 4), top])
+        channels.append([round(x + tile_w, 4), round(top - 2 * tile_h - args.row_gap, 4), round(x + tile_w + channel, 4), top])
         x += 2 * tile_w + channel + pair_gap
     tile_east = x - pair_gap
     record_x = core[2] - 2 * record_w - channel
@@ -211,7 +214,7 @@ def plan(args):
         put(record[(bank, 0)], record_x, y, "MY", f"record bank {bank}")
         put(record[(bank, 1)], record_x + record_w + channel, y, "R0", f"record bank {bank}")
     channels.append([round(record_x + record_w, 4), round(top - 2 * record_h, 4), round(record_x + record_w + channel, 4), top])
-    north_band_bottom = top - 2 * tile_h
+    north_band_bottom = top - 2 * tile_h - args.row_gap
 
     # South band: line store in the south-east corner, snapshot east of the coder pins
     line_w, line_h = sizes[line[1]]
@@ -274,6 +277,7 @@ def plan(args):
         "aspect": round(core_width / core_height, 4),
         "channel_um": channel,
         "pair_gap_um": pair_gap,
+        "row_gap_um": args.row_gap,
         "channels": channels,
         "north_band_bottom": round(north_band_bottom, 4),
         "halo_um": args.halo,
@@ -310,6 +314,7 @@ def main():
     parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--core-margin", type=float, required=True)
     parser.add_argument("--pair-gap", type=float, required=True)
+    parser.add_argument("--row-gap", type=float, required=True)
     parser.add_argument("--min-channel", type=float, required=True)
     parser.add_argument("--halo", type=float, required=True)
     parser.add_argument("--pin-pitch", type=float, required=True)

@@ -59,6 +59,8 @@ ASPECT            := 2.0
 CORE_SIZE         := 270.972 132.84
 CORE_MARGIN       := 1.08
 PAIR_GAP          := 1.08
+# Two M4 pitches between the tile rows (see the floorplan document)
+TILE_ROW_GAP      := 0.096
 MIN_CHANNEL       := 6.0
 MACRO_HALO        := 1.08
 PIN_PITCH         := 0.192
