@@ -309,14 +309,126 @@ failing test, and is recorded with it.
 10. Final revision
 ==================
 
-The final revision adds range-extension residual coding: persistent Rice
-adaptation, transform-skip contexts with 180-degree residual rotation, and
-explicit RDPCM flags, about 8% more logic. It is applied to a copy of the
-frozen base RTL as a patch, and is implemented in the base revision's
-outline, pins, macro placement and power grid. The persistent Rice state (four
-class counters) is kept in the level unit, copied when the level unit ends the
-last group of a ``wpp_save`` CTU, and written and restored with the snapshot
-under the same rule.
+The final revision adds range-extension residual coding for the
+professional product: persistent Rice adaptation, transform-skip contexts
+with 180-degree rotation of the residual, and explicit RDPCM flags, as
+ITU-T H.265 defines them for its range extensions. Each tool is switched by
+its flag in the slice record (bits 9:6, interface specification section
+3.2). Implicit RDPCM, extended precision, bypass alignment, CU transquant
+bypass and cross-component prediction stay unused, so their flags are 0 in
+the stream that the block describes.
+
+10.1 Transform-skip contexts
+----------------------------
+
+When transform_skip_context_enabled_flag is set, every sig_coeff_flag of a
+block with transform_skip_flag 1 uses one context, sigCtx 42 for luma and 16
+for chroma (section 9.3.4.2.5 of the standard), which are flat indexes 153
+and 154. Their initValues are 141 and 111 for initType 0 and 140 for both at
+initType 1 and 2 (section 9.3.2.2). coded_sub_block_flag and the level flags
+are unchanged.
+
+10.2 Rotation
+-------------
+
+When transform_skip_rotation_enabled_flag is set, a 4x4 block with
+transform_skip_flag 1 in an intra CU is coded rotated by 180 degrees, the
+inverse of the rotation of section 8.6.2 of the standard. The level coded at
+raster position r of the block (r = x + 4y) is the quantizer's level at
+position 15 - r. The rotation applies to luma and chroma blocks alike. The
+last position in the TU record is that of the rotated block, that is, of the
+levels in the order in which they are coded. The scan reader applies the
+rotation ahead of the scan permutation.
+
+10.3 Explicit RDPCM
+-------------------
+
+When explicit_rdpcm_enabled_flag is set, a block with transform_skip_flag 1
+in an inter CU codes explicit_rdpcm_flag after transform_skip_flag, and
+explicit_rdpcm_dir_flag after it when explicit_rdpcm_flag is 1 (section
+7.3.8.11 of the standard). The values come from the TU record (bits 8:3).
+Each flag has one luma and one chroma context (flat indexes 155 and 156,
+157 and 158) with initValue 139 at initType 1 and 2. A block with
+explicit_rdpcm_flag 1 has no sign data hiding, so every sign of its groups
+is coded. The significance unit sends the flags with the block header.
+
+10.4 Persistent Rice adaptation
+-------------------------------
+
+When persistent_rice_adaptation_enabled_flag is set, the level unit keeps
+the four class statistics StatCoeff of section 9.3.3.11 of the standard.
+The class of a group is sbType = 2 for luma plus 1 for a block with
+transform_skip_flag 1, so 0 to 3. The rules are given below.
+
+========================= ====================================================
+Step                      Rule
+========================= ====================================================
+Start of a group          cRiceParam = StatCoeff[sbType] / 4
+First remainder of a      StatCoeff[sbType] rises by 1 if the remainder is at
+group                     least 3 << (StatCoeff[sbType] / 4), else falls by 1
+                          if twice the remainder is below
+                          1 << (StatCoeff[sbType] / 4) and StatCoeff is
+                          above 0
+Each remainder            cRiceParam rises by 1 when the level exceeds
+                          3 << cRiceParam, with no upper bound of 4
+========================= ====================================================
+
+With levels of at most 32,768 in magnitude, StatCoeff stays within 0 to 56
+and cRiceParam within 0 to 14, so the Rice lanes take a 4-bit parameter.
+When the flag is clear, cRiceParam starts at 0 in every group and is held to
+at most 4, as in the base revision.
+
+The statistics are set to 0 at every initialization of the contexts (slice
+start, tile start and a row start without a valid snapshot). They are
+copied into a register of the level unit at the point where the contexts
+are saved, after the ``wpp_save`` CTU, and loaded from that copy where the
+contexts are restored, as section 9.3.2.4 of the standard stores and
+synchronizes them with the context variables. The level unit runs ahead of
+the context file and sees no bin tokens, so the CU sequencer sends these
+events through the residual request queue in bitstream order.
+
+=============== ============================== ===============================
+Request marker  Sent                           Level unit action
+=============== ============================== ===============================
+rice_clear      with every initialization      StatCoeff set to 0
+                token, ahead of the next
+                block's request
+rice_restore    with every restore token,      StatCoeff loaded from the copy
+                ahead of the next block's
+                request
+rice_save       with the end-of-CTU request    copy loaded from StatCoeff
+                of a CTU after which the
+                contexts are saved
+=============== ============================== ===============================
+
+A marker is sent for every CTU at which its event happens, also for a CTU
+without residual, so a skipped ``wpp_save`` CTU still saves the statistics
+as they stood after the CTU before it. The markers pass through the scan
+reader and the significance unit in order with the blocks.
+
+10.5 Contexts, snapshot and throughput
+--------------------------------------
+
+The final revision has 159 contexts (``doc/contexts.rst``), so the snapshot
+holds 40 words of the 64x28 macro. The beat rules and the throughput goal
+are unchanged. The statistics make a group's first Rice parameter depend on
+the first remainder of the previous group of its class, a loop of one cycle
+in the level unit, which already spends several cycles on a dense group.
+
+10.6 Implementation
+-------------------
+
+The final revision is applied to a copy of the frozen base sources as a
+patch (``eco/final.patch``), which changes the RTL, the model and its cases,
+the testbench's case list and the test plan. ``make`` applies it under
+``build/final/src`` and builds from there. The base RTL, scripts and
+database stay as they are, so the base revision can still be rebuilt. The
+final netlist is synthesized anew and implemented on the base revision's
+floorplan: the same outline, pins, macro placement and power grid, which an
+own check compares with the base database. Its sign-off configuration is
+the ``final`` revision of ``signoff/binarizer.toml``, with the same limits, a
+``[frozen]`` table against the base database, and its own targets: about
+51,000 cells and a starting utilization of at most 56%.
 
 11. Verification
 ================
