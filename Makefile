@@ -10,7 +10,7 @@ SHELL         := /bin/bash
 PYTHON        ?= python3
 .DEFAULT_GOAL := place
 
-RTL_FILES    = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+RTL_FILES    = $(if $(wildcard $(DESIGN_JSON)),$(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
 
 SYNTH_DIR   := $(FLOW_BUILD)/synth
 FP_DIR      := $(FLOW_BUILD)/floorplan
@@ -361,7 +361,7 @@ ci-early: $(GLOBAL_DB)
 
 FLOORPLAN_CHECK = $(PYTHON) scripts/floorplan_check.py --floorplan-def $(FP_DIR)/2_floorplan.def --plan $(FP_PLAN) \
   --lef $(CELL_LEFS) $(MACRO_LEFS) --order $(PIN_ORDERS) --limits signoff/binarizer.limits.toml \
-  --utilization $(UTILIZATION)
+  --utilization $(UTILIZATION) $(if $(UTILIZATION_MAX),--utilization-max $(UTILIZATION_MAX))
 
 ci-floorplan: $(GLOBAL_DB)
 	$(FLOORPLAN_CHECK) --def $(PLACE_DIR)/3_2_global.def --settings flow/settings.mk
@@ -414,14 +414,22 @@ $(CI_DIR)/check_%.txt: $(GLOBAL_DB) flow/check_placed.tcl constraints/%.sdc
 # Builds the revision from its sources to GDS, ECO included where routing
 # leaves violations, then runs the sign-off command and the project's own
 # checks. Every part runs even when an earlier one fails, and the target
-# fails if any did.
+# fails if any did. The final revision is compared with the base
+# revision's database, which is built first.
+SIGNOFF_START := $(if $(filter final,$(REVISION)),build/base/final/$(TOP).odb)
+
 .PHONY: signoff
-signoff: $(FINAL_GDS) check-power-sources
+signoff: $(FINAL_GDS) check-power-sources $(SIGNOFF_START)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(TOP)-$(REVISION) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -D design_json=$(DESIGN_JSON) -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/$(TOP)-$(REVISION) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) check-floorplan || status=1; \
+	$(if $(filter final,$(REVISION)),$(MAKE) check-frozen-floorplan || status=1;) \
 	exit $$status
+
+build/base/final/$(TOP).odb:
+	$(MAKE) REVISION=base final
 
 # ============================================================================
 # Verification
@@ -429,3 +437,4 @@ signoff: $(FINAL_GDS) check-power-sources
 
 include mk/checks.mk
 include mk/verify.mk
+include mk/final.mk

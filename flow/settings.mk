@@ -7,10 +7,11 @@
 # Design and kit
 # ============================================================================
 
-DESIGN_JSON       ?= design.json
 TOP               := binarizer
 REVISION          ?= base
 FLOW_BUILD        ?= build/$(REVISION)
+# The final revision builds from a patched copy of the base sources.
+DESIGN_JSON       ?= $(if $(filter final,$(REVISION)),build/final/design.json,design.json)
 
 PLATFORM_DIR      := $(FLOW_HOME)/platforms/asap7
 LIB_DIR           := $(PLATFORM_DIR)/lib/NLDM
@@ -54,6 +55,9 @@ REMAINDER_LANES   ?=
 # ============================================================================
 
 UTILIZATION       := 0.51
+# The final revision's ceiling in the outline fixed at base RTL freeze
+UTILIZATION_MAX_final := 0.56
+UTILIZATION_MAX   := $(UTILIZATION_MAX_$(REVISION))
 ASPECT            := 2.0
 # Empty until base RTL freeze, then the frozen core size, WIDTH HEIGHT in um.
 CORE_SIZE         := 270.972 132.84

@@ -129,7 +129,7 @@ def overlaps(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
 
-def check_utilization(floorplan, cells, plan, target, tolerance, faults):
+def check_utilization(floorplan, cells, plan, target, tolerance, ceiling, faults):
     std_area = macro_area = 0.0
     for component in floorplan["components"].values():
         cell = cells[component["master"]]
@@ -140,7 +140,10 @@ def check_utilization(floorplan, cells, plan, target, tolerance, faults):
             std_area += area
     core = plan["core"]
     utilization = std_area / ((core[2] - core[0]) * (core[3] - core[1]) - macro_area)
-    if abs(utilization - target) > tolerance:
+    if ceiling is not None:
+        if utilization > ceiling:
+            faults.add(f"utilization: {100 * utilization:.2f} % of the free core at the floorplan, at most {100 * ceiling:.0f} %")
+    elif abs(utilization - target) > tolerance:
         faults.add(f"utilization: {100 * utilization:.2f} % of the free core at the floorplan, target {100 * target:.0f} %")
     return utilization
 
@@ -365,6 +368,7 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--utilization", type=float, required=True)
     parser.add_argument("--tolerance", type=float, default=0.005)
+    parser.add_argument("--utilization-max", type=float, help="a ceiling in place of the target, for a revision in a fixed outline")
     parser.add_argument("--legal", action="store_true", help="the placement is legalized, so cells are held to the keep-outs too")
     args = parser.parse_args()
 
@@ -380,7 +384,7 @@ def main():
     levels = {f"M{n}": n for n in range(1, 10)}
 
     faults = Faults()
-    utilization = check_utilization(floorplan, cells, plan, args.utilization, args.tolerance, faults)
+    utilization = check_utilization(floorplan, cells, plan, args.utilization, args.tolerance, args.utilization_max, faults)
     check_outline(placed, plan, float(settings["ASPECT"]), faults)
     boxes = check_macros(placed, cells, plan, float(settings["MIN_CHANNEL"]), faults)
     check_keepouts(placed, cells, boxes, float(settings["MACRO_HALO"]) - 0.01, args.legal, faults)

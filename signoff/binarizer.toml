@@ -3,13 +3,15 @@
 # Sign-off configuration of the binarizer block
 # ----------------------------------------------------------------------------
 
-include = ["signoff/binarizer.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/binarizer.limits.toml", "signoff/power_sources.toml", "signoff/binarizer-$revision.toml"]
 name    = "binarizer-$revision"
-design  = "design.json"
+design  = "$design_json"
 patience = 3
 
+# The final revision: -D revision=final -D design_json=build/final/design.json
 [vars]
-revision = "base"
+revision    = "base"
+design_json = "design.json"
 
 [files]
 synth = "build/$revision/synth/binarizer.v"
