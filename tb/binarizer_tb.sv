@@ -3,6 +3,10 @@
 // Self-checking top-level testbench of the binarizer
 // ----------------------------------------------------------------------------
 
+`ifndef CASE_DIR
+`define CASE_DIR "tests/cases/"
+`endif
+
 module binarizer_tb;
 
   // ==========================================================================
@@ -210,7 +214,7 @@ module binarizer_tb;
     logic [31:0] info [8];
     string       fault;
 
-    folder     = {"tests/cases/", name, "/"};
+    folder     = {`CASE_DIR, name, "/"};
     coef_first = which == 0 ? 0 : cases[0].coef_first + cases[0].coef_count;
     rec_first  = which == 0 ? 0 : cases[0].rec_first + cases[0].rec_count;
     beat_first = which == 0 ? 0 : cases[0].beat_first + cases[0].beat_count;
