@@ -13,8 +13,9 @@ Design review record
 The plan was reviewed against the requirements before design work, by
 reviewers with no part in it, who worked concrete cases through it. Each
 finding below gives the failing case, its severity, the fix, and the test or
-run that covers it. Findings R11 onwards were found while the specification
-was written. A test marked "to come" does not exist yet.
+run that covers it. Findings R11 to R13 were found while the specification
+was written, and R14 onwards in a second reading of the plan against the base
+revision. A test marked "to come" does not exist yet.
 
 2. Findings
 ===========
@@ -62,4 +63,10 @@ R12   The kit's scan flip-flops have no reset pin, so a    low      Both edges o
 R13   A beat closed when the merge's input runs dry        medium   The merge closes a beat only on the packing     Every bench run compares beats exactly; run
       makes the beats depend on timing                              rule, a terminate bin of value 1 or a context   ``random_stall`` with back-pressure on every port
                                                                     event
+R14   The second CTU of a row ends in merge_idx 0          medium   The merge cuts beats at every save, and         Bench runs ``wavefront`` (a 4x3 picture whose
+      (context-coded), then come end_of_slice_segment_flag          terminate bins take slots with bin_ctx_term     saves follow merge_idx in slot 0 and in slot
+      0 and the third CTU's split_cu_flag; one beat across          and a position (interface 4 and 4.1)            1, row ends in one beat and across two); model
+      them lets the save hold the third CTU's update, and                                                           test decoding that picture with and without
+      a single terminate marker cannot carry the two                                                                entropy sync
+      terminate bins of a row end
 ===== ==================================================== ======== =============================================== ===============================================

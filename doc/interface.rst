@@ -348,6 +348,14 @@ Because a beat is never closed for lack of input, the last beat of a CTU
 that ends neither a slice nor a subset (up to two context-coded and sixteen
 bypass bins) stays in the block until the first bins of the next CTU arrive.
 
+At a wavefront save the beat before the save ends with the last bin of the
+saving CTU, and end_of_slice_segment_flag opens the next beat, which may also
+carry the first context-coded bin of the next CTU. At the end of a CTU row
+with entropy sync, end_of_slice_segment_flag (0) and end_of_subset_one_bit
+(1) are two terminate bins. They share a beat where it has a free slot, else
+end_of_subset_one_bit opens the next beat, and each one's position counts the
+bypass bins before it in its own beat.
+
 A group whose levels are all 1 gives 25 context-coded and 24 bypass bins and
 takes 13 beats. A run of context-coded bins between two bypass runs longer
 than 16 needs half a beat more when its length is odd.

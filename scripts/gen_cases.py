@@ -16,7 +16,7 @@ from model import binarizer_model as model                          # noqa: E402
 from model import hevc_tables as tables                             # noqa: E402
 from model import records as rec                                    # noqa: E402
 from model.bin_merge import beat_count, pack_beats                  # noqa: E402
-from model.bins import Bin, BYPASS, Placeholder                     # noqa: E402
+from model.bins import Bin, BYPASS, CONTEXT, TERMINATE, Placeholder, SAVE, Token   # noqa: E402
 from model.cu_sequencer import CuSequencer, ResidualRequest         # noqa: E402
 from model.quantizer import (CuPlan, CtuPlan, Picture, PuPlan, SaoPlan, SliceConfig,   # noqa: E402
                              SliceSpec, StreamWriter, TreeNode, zero_block)
@@ -568,7 +568,106 @@ def case_wavefront():
     third_tile = picture.order.index((0, 2))
     writer.picture(picture, [SliceSpec(0, slice_level(base, rng, rec.SLICE_B)),
                              SliceSpec(third_tile, slice_level(base, rng, rec.SLICE_P))], planner)
+
+    # 4x3 without SAO, whose row edges are those of edge_patterns
+    writer.picture(Picture(*EDGE_PICTURE), [SliceSpec(0, EDGE_CONFIG)], WavefrontEdgePlanner(random.Random(edge_seed())))
     return writer.streams
+
+
+# ============================================================================
+# Wavefront row edges
+# ============================================================================
+
+EDGE_CONFIG = SliceConfig(slice_type=rec.SLICE_P, slice_qp=29, entropy_sync=1, amp_enabled=1, max_merge_cand_minus1=4,
+                          num_ref_idx_l0_minus1=1, max_depth_inter=1, max_depth_intra=1)
+EDGE_PICTURE = (256, 192)
+EDGE_PATTERNS = {"save after slot 0", "save after slot 1", "row end in one beat", "row end across beats"}
+
+
+class WavefrontEdgePlanner:
+    """Random CTUs, but in P and B slices the saving CTU of a row ends in a
+    skipped CU with merge_idx 0, and the last CTU of a row ends in a CU whose
+    last bins are bypass bins: one escape level at DC in even rows, the
+    longest merge_idx in odd rows."""
+
+    def __init__(self, rng):
+        self.random = RandomPlanner(rng, block_styles=(("zero", 3), ("sparse", 2)), escape=0.0,
+                                    split=(0.6, 0.4, 0.3))
+
+    def __call__(self, context):
+        plan = self.random(context)
+        if context.config.slice_type == rec.SLICE_I:
+            return plan
+        picture = context.picture
+        first, end, _, _ = picture.tile_bounds[picture.tile_of[(context.column, context.row)]]
+        last = plan.cus[-1]
+        if context.column == first + 1:
+            plan.cus[-1] = CuPlan(last.x, last.y, last.log2, "skip", merge_idx=0)
+        elif context.column == end - 1 and context.row % 2:
+            plan.cus[-1] = CuPlan(last.x, last.y, last.log2, "skip", merge_idx=context.config.max_merge_cand_minus1)
+        elif context.column == end - 1:
+            plan.cus[-1] = escape_tail(last)
+        return plan
+
+
+def escape_tail(last):
+    """Intra CU in the place of last whose only level is 32767 at DC of its last luma block."""
+    log2 = min(last.log2, 5)
+    luma = zero_block(1 << log2)
+    luma[0][0] = MAX_LEVEL
+    chroma_size = 1 << max(log2 - 1, 2)
+    node = TreeNode(log2, luma=luma, chroma=(zero_block(chroma_size), zero_block(chroma_size)))
+    if last.log2 == 6:
+        empty = [TreeNode(5, luma=zero_block(32), chroma=(zero_block(16), zero_block(16))) for _ in range(3)]
+        node = TreeNode(6, children=empty + [node])
+    return CuPlan(last.x, last.y, last.log2, "intra", luma_modes=[1], chroma_mode=4, tree=node)
+
+
+def non_bypass(beat):
+    return [item for item in beat if item.kind != BYPASS]
+
+
+def edge_patterns(packed):
+    """Wavefront edges found in packed beats and tokens.
+
+    save after slot k: the beat before a save ends with the merge_idx bin in
+    slot k, and the beat after it opens with end_of_slice_segment_flag 0 in
+    slot 0 and the next CTU's split_cu_flag in slot 1. Row end in one beat:
+    bypass bins, then end_of_slice_segment_flag 0 and end_of_subset_one_bit.
+    Row end across beats: end_of_slice_segment_flag 0 in slot 1 after bypass
+    bins, end_of_subset_one_bit alone in the next beat."""
+    found = set()
+    for index, item in enumerate(packed[1:-1], 1):
+        before, after = packed[index - 1], packed[index + 1]
+        if isinstance(item, Token):
+            if item.kind != SAVE or isinstance(before, Token) or isinstance(after, Token):
+                continue
+            slots, next_slots = non_bypass(before), non_bypass(after)
+            if (slots[-1].element == "merge_idx" and slots[-1].kind == CONTEXT and len(next_slots) == 2
+                    and after[0].element == "end_of_slice_segment_flag" and after[0].value == 0
+                    and next_slots[1].element == "split_cu_flag"):
+                found.add(f"save after slot {len(slots) - 1}")
+            continue
+        slots = non_bypass(item)
+        terminates = [slot.element for slot in slots if slot.kind == TERMINATE]
+        if item[0].kind == BYPASS and terminates == ["end_of_slice_segment_flag", "end_of_subset_one_bit"]:
+            found.add("row end in one beat")
+        if (len(slots) == 2 and terminates == ["end_of_slice_segment_flag"] and item[-1] is slots[1]
+                and item[-2].kind == BYPASS and not isinstance(after, Token)
+                and after[0].element == "end_of_subset_one_bit"):
+            found.add("row end across beats")
+    return found
+
+
+def edge_seed():
+    """First planner seed whose 4x3 picture holds every edge pattern."""
+    for seed in range(100):
+        writer = StreamWriter()
+        writer.picture(Picture(*EDGE_PICTURE), [SliceSpec(0, EDGE_CONFIG)], WavefrontEdgePlanner(random.Random(seed)))
+        result = model.run(writer.streams)
+        if edge_patterns(pack_beats(result.sequence)) >= EDGE_PATTERNS:
+            return seed
+    raise RuntimeError("no seed gives every wavefront edge pattern")
 
 
 def levels_group(kind, rng=None):

@@ -3,6 +3,7 @@
 # Committed testbench cases against the model
 # ----------------------------------------------------------------------------
 
+import importlib.util
 import sys
 from pathlib import Path
 
@@ -12,6 +13,11 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
 from model import binarizer_model as model                              # noqa: E402
+from model.bin_merge import pack_beats                                  # noqa: E402
+
+spec = importlib.util.spec_from_file_location("gen_cases", ROOT / "scripts" / "gen_cases.py")
+gen = importlib.util.module_from_spec(spec)
+spec.loader.exec_module(gen)
 
 CASES = ["workload", "random", "random_stall", "reset_a", "reset_b", "worst_records",
          "all_skip", "slices", "wavefront", "levels"]
@@ -50,3 +56,8 @@ def test_worst_record_count():
     streams = model.read_case(ROOT / "tests" / "cases" / "worst_records")
     counts = [len(words) for words in model.ctu_records(streams.records)]
     assert max(counts) == 453
+
+
+def test_wavefront_case_holds_row_edges():
+    result = model.run(model.read_case(ROOT / "tests" / "cases" / "wavefront"))
+    assert gen.edge_patterns(pack_beats(result.sequence)) >= gen.EDGE_PATTERNS

@@ -16,7 +16,9 @@ import pytest
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
+from model import binarizer_model as model                              # noqa: E402
 from model import records as rec                                        # noqa: E402
+from model.bin_merge import pack_beats                                  # noqa: E402
 from model.coder_stream import annex_b                                  # noqa: E402
 from model.quantizer import Picture, SliceConfig, SliceSpec, StreamWriter  # noqa: E402
 
@@ -210,3 +212,25 @@ def test_skipped_ctus():
         return gen.ListPlanner([coded] * 4 + [skipped] * 4)
 
     decode_variants(sequence, planner, 4)
+
+
+def test_wavefront_row_edges():
+    """The P picture is the last one of the wavefront case: saves between
+    merge_idx and end_of_slice_segment_flag, and row ends of two terminate bins
+    after bypass bins. Its decode must equal that without entropy sync."""
+    picture = Picture(*gen.EDGE_PICTURE)
+    sequence = [(picture, [SliceSpec(0, replace(gen.EDGE_CONFIG, slice_type=rec.SLICE_I))]),
+                (picture, [SliceSpec(0, gen.EDGE_CONFIG)])]
+    seed = gen.edge_seed()
+    ctus = len(picture.order)
+
+    def planner():
+        return gen.ListPlanner([gen.RandomPlanner(random.Random(8))] * ctus
+                               + [gen.WavefrontEdgePlanner(random.Random(seed))] * ctus)
+
+    writer = StreamWriter()
+    planners = planner()
+    for picture_in, specs in sequence:
+        writer.picture(picture_in, specs, planners)
+    assert gen.edge_patterns(pack_beats(model.run(writer.streams).sequence)) >= gen.EDGE_PATTERNS
+    decode_variants(sequence, planner, seed)
