@@ -69,4 +69,9 @@ R14   The second CTU of a row ends in merge_idx 0          medium   The merge cu
       them lets the save hold the third CTU's update, and                                                           test decoding that picture with and without
       a single terminate marker cannot carry the two                                                                entropy sync
       terminate bins of a row end
+R15   A reset comes when all 384 groups of CTU n are       medium   After any reset both streams restart at the     Bench run ``reset`` (a reset with one CTU's
+      written but only half of its records; a restart at            first record and group write of one CTU,        groups written and its records held half way,
+      "the first record and group of a CTU" leaves open             beginning with a slice record (interface 7)     at two seeds)
+      whether the coefficient stream resumes at CTU n or
+      n + 1
 ===== ==================================================== ======== =============================================== ===============================================

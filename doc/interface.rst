@@ -433,6 +433,9 @@ at edge 5.
 While the internal reset is active, ``coef_ready``, ``rec_ready`` and
 ``bin_valid`` are low. Reset empties both banks of both stores and every
 FIFO, discards any partly written CTU and any beat not yet taken, and
-invalidates the snapshot. The macro contents are not cleared. After reset the
-first record must be a slice record, and the quantizer starts again at the
-first record and group of a CTU.
+invalidates the snapshot. The macro contents are not cleared. After any reset
+the quantizer restarts both streams at the first record and the first group
+write of one and the same CTU, whatever either stream had reached before, and
+that first record is a slice record. A CTU whose groups were all written
+before the reset but whose records were not is therefore written again on
+both ports.

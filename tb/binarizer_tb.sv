@@ -629,6 +629,42 @@ module binarizer_tb;
     finish_case();
   endtask
 
+  // Plays case 0 until one CTU's groups are all written while its records
+  // are held half way, then resets and plays case 1 whole. Both streams
+  // restart at the first word of one CTU, as the reset rule asks.
+  task automatic reset_between_streams(input int low_edges);
+    int ctu;
+    int closed;
+    int coef_stop;
+    int rec_start;
+    int rec_stop;
+
+    // line after the CTU's coef_last; its first record and its rec_last
+    ctu       = 1 + random_below(cases[0].ctus - 1);
+    closed    = 0;
+    coef_stop = cases[0].coef_first;
+    while (closed <= ctu) begin
+      if (coef_lines[coef_stop][265]) closed++;
+      coef_stop++;
+    end
+    closed    = 0;
+    rec_start = cases[0].rec_first;
+    while (closed < ctu) begin
+      if (rec_lines[rec_start][64]) closed++;
+      rec_start++;
+    end
+    rec_stop = rec_start;
+    while (!rec_lines[rec_stop][64]) rec_stop++;
+
+    coef_end = coef_stop;
+    rec_end  = rec_start + (rec_stop - rec_start + 1) / 2;
+    while (coef_next < coef_end || rec_next < rec_end) next_slot();
+    $display("reset with the groups of CTU %0d written and %0d of its %0d records: %s",
+             ctu, rec_next - rec_start, rec_stop - rec_start + 1, progress());
+    reset_then_start(low_edges, 1);
+    finish_case();
+  endtask
+
   initial begin : main
     string modes;
 
@@ -667,6 +703,8 @@ module binarizer_tb;
       reset_in_traffic("record", 6);
       reset_then_start(4, 0);
       reset_in_traffic("beat", 7);
+      reset_then_start(6, 0);
+      reset_between_streams(5);
     end else begin
       reset_then_start(POWER_UP_EDGES, 0);
       finish_case();
