@@ -423,7 +423,7 @@ signoff: $(FINAL_GDS) check-power-sources $(SIGNOFF_START)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -D design_json=$(DESIGN_JSON) -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/$(TOP)-$(REVISION) || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) checks checks-routed || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(if $(filter final,$(REVISION)),$(MAKE) check-frozen-floorplan || status=1;) \
 	exit $$status
@@ -438,3 +438,4 @@ build/base/final/$(TOP).odb:
 include mk/checks.mk
 include mk/verify.mk
 include mk/final.mk
+include mk/views.mk

@@ -7,7 +7,7 @@
 # them.
 include tools/checks.mk
 
-CHECKS_DIR      := build/checks
+CHECKS_DIR      := $(FLOW_BUILD)/checks
 CHECK_CASES     := tests/cases/own_checks
 CHECK_TIMEOUT_S := 1800
 
@@ -41,7 +41,7 @@ $(VT_MODEL_STAMP): $(RVT_MODELS)
 # Four-state reset
 # ============================================================================
 
-.PHONY: check-reset-rtl check-reset-synth check-reset-placed
+.PHONY: check-reset-rtl check-reset-synth check-reset-placed check-reset-routed
 
 RESET_BENCH := tb/reset_x_tb.sv
 
@@ -67,11 +67,14 @@ check-reset-synth: $(SYNTH_NET) $(VT_MODEL_STAMP) $(RESET_BENCH)
 check-reset-placed: $(GLOBAL_DB) $(VT_MODEL_STAMP) $(RESET_BENCH)
 	@$(call reset_netlist,$(PLACE_DIR)/3_2_global.v,$(CHECKS_DIR)/reset_placed)
 
+check-reset-routed: $(FINAL_DEF) $(VT_MODEL_STAMP) $(RESET_BENCH)
+	@$(call reset_netlist,$(FINAL_DIR)/$(TOP).v,$(CHECKS_DIR)/reset_routed)
+
 # ============================================================================
 # Scan flush
 # ============================================================================
 
-.PHONY: check-scan
+.PHONY: check-scan check-scan-routed
 
 SCAN_NETLIST = $(PLACE_DIR)/3_2_global.v
 
@@ -81,6 +84,9 @@ SCAN_FLUSH = $(PYTHON) scripts/scan_flush.py --top $(TOP) --lef $(CELL_LEFS) $(M
 
 check-scan: $(GLOBAL_DB) $(VT_MODEL_STAMP) scripts/scan_flush.py
 	@$(SCAN_FLUSH) --netlist $(SCAN_NETLIST) --work $(CHECKS_DIR)/scan
+
+check-scan-routed: $(FINAL_DEF) $(VT_MODEL_STAMP) scripts/scan_flush.py
+	@$(SCAN_FLUSH) --netlist $(FINAL_DIR)/$(TOP).v --work $(CHECKS_DIR)/scan_routed
 
 # ============================================================================
 # Threshold mix
@@ -100,9 +106,12 @@ check-vt-placed: $(PLACE_DB) scripts/vt_mix.py
 # All checks and their failing cases
 # ============================================================================
 
-.PHONY: checks test-checks
+.PHONY: checks checks-routed test-checks
 
 checks: check-reset-rtl check-reset-synth check-reset-placed check-scan check-vt-synth check-vt-placed
+
+# The same simulations on the routed netlist, for the whole sign-off only
+checks-routed: check-reset-routed check-scan-routed
 
 # Each case spoils a copy of a netlist or is a small design of its own. The
 # check must fail on it with the fault that the case names after "expect:".
