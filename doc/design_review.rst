@@ -74,4 +74,10 @@ R15   A reset comes when all 384 groups of CTU n are       medium   After any re
       "the first record and group of a CTU" leaves open             beginning with a slice record (interface 7)     at two seeds)
       whether the coefficient stream resumes at CTU n or
       n + 1
+R16   A 32x32 inter CU of four 16x16 blocks, only the      medium   The TU record carries cbf_cb and cbf_cr of each Bench runs ``random`` (a picture of such CUs,
+      last with Cb levels, codes cbf_cb 1 at its root               node of size 64 to 8, read from the record of   inter and intra, Cb and Cr, 64x64 to 8x8, with
+      before the first block, and an 8x8 CU of four 4x4             the first block in the node (interface 3.7)     the ignored flags set at random); model test
+      luma blocks codes its chroma flags before the first                                                           decoding such a picture
+      one; chroma flags in the luma TU record that
+      precedes the chroma blocks come too late
 ===== ==================================================== ======== =============================================== ===============================================

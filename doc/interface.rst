@@ -294,15 +294,18 @@ hides the sign. The level at a block's last position must be nonzero and
 every level after it in scan order must be zero. The block's output for
 records or data that break these rules is not specified.
 
-The chroma flags of a node are read from the TU record of the first
-transform block in that node, for each node from the CU down to the block
-itself. The flags of 4x4 luma blocks' parent node are given in the record of
-the first of the four. The last positions are the actual column and row in
-the block. For vertical scans the block swaps them into the coded syntax
-elements. The chroma fields belong to the chroma blocks coded with this
-transform block and are ignored elsewhere. The quantizer supplies scanIdx
-because it needs it for its own rate-distortion search. CuQpDeltaVal is used
-only where cu_qp_delta_abs is coded.
+The chroma flags of a node are read from the TU record of the first transform
+block in that node, for each node from the CU down to the block itself. The
+flags of 4x4 luma blocks' parent node are given in the record of the first of
+the four. A node's flag is 1 when any chroma block inside it holds a nonzero
+level. When only the last of the four 16x16 blocks of a 32x32 CU has Cb
+levels, for example, the record of the first block holds cbf_cb 1 for size 32
+and 0 for size 16, and the record of the last holds 1 for size 16. The last
+positions are the actual column and row in the block. For vertical scans the
+block swaps them into the coded syntax elements. The chroma fields belong to
+the chroma blocks coded with this transform block and are ignored elsewhere.
+The quantizer supplies scanIdx because it needs it for its own
+rate-distortion search. CuQpDeltaVal is used only where cu_qp_delta_abs is coded.
 
 3.8 Worst-case record count
 ---------------------------

@@ -431,6 +431,97 @@ def case_random(seed, pictures):
     return writer.streams
 
 
+# ============================================================================
+# Chroma coded block flags
+# ============================================================================
+
+CHROMA_CONFIG = SliceConfig(slice_type=rec.SLICE_P, slice_qp=31, sign_data_hiding=1, max_merge_cand_minus1=2,
+                            max_depth_inter=1, max_depth_intra=1)
+CHROMA_PICTURE = (256, 64)
+CB = 1
+CR = 2
+
+
+def sparse_block(rng, size):
+    block = zero_block(size)
+    for _ in range(rng.randint(1, 3)):
+        block[rng.randrange(size)][rng.randrange(size)] = random_sign(rng, rng.randint(1, 5))
+    return block
+
+
+def chroma_tree(rng, log2, components, luma_leaves, chroma_leaves=(3,)):
+    """Node of four leaves of half its size, with luma levels in luma_leaves and
+    chroma levels of the components in chroma_leaves. Leaves of 4x4 share the
+    node's chroma blocks, which are coded with the fourth."""
+    half = log2 - 1
+    children = [TreeNode(half, luma=sparse_block(rng, 1 << half) if index in luma_leaves else zero_block(1 << half))
+                for index in range(4)]
+    if half == 2:
+        chroma = tuple(sparse_block(rng, 4) if components & (1 << c) else zero_block(4) for c in range(2))
+        return TreeNode(log2, children=children, chroma=chroma)
+    size = 1 << (half - 1)
+    for index, child in enumerate(children):
+        child.chroma = tuple(sparse_block(rng, size) if index in chroma_leaves and components & (1 << c)
+                             else zero_block(size) for c in range(2))
+    return TreeNode(log2, children=children)
+
+
+class ChromaFlagPlanner:
+    """CUs whose chroma flags are coded at nodes above the blocks that carry the data.
+
+    Each CU splits its transform tree once. CTU 0 holds 32x32 CUs whose last
+    16x16 block alone has Cb or Cr levels, CTU 1 8x8 CUs of four 4x4 luma
+    blocks and other 32x32 cases, CTU 2 and 3 64x64 CUs whose last 32x32 block
+    alone has chroma levels. Inter CUs become intra in I slices."""
+
+    def __init__(self, rng):
+        self.rng = rng
+        self.count = 0
+
+    def __call__(self, context):
+        ctu = self.count
+        self.count += 1
+        self.intra_only = context.config.slice_type == rec.SLICE_I
+        if ctu % 4 == 0:
+            kinds = [("inter", CB, (0,)), ("inter", CR, ()), ("intra", CB, (1,)), ("intra", CR, ())]
+            return CtuPlan([self.unit((index & 1) * 32, (index >> 1) * 32, 5, *kind)
+                            for index, kind in enumerate(kinds)])
+        if ctu % 4 == 1:
+            small = [("inter", CB, (0,)), ("inter", CR, (2,)), ("intra", CB, (3,)), ("intra", CR, ()),
+                     ("inter", CB | CR, ()), ("intra", CB | CR, (0, 1))]
+            cus = []
+            for index in range(16):
+                x = (index & 1) * 8 + (index >> 2 & 1) * 16
+                y = (index >> 1 & 1) * 8 + (index >> 3 & 1) * 16
+                cus.append(self.unit(x, y, 3, *small[index % len(small)]))
+            cus.append(self.unit(32, 0, 5, "inter", CB | CR, (3,), (0,)))
+            cus.append(self.unit(0, 32, 5, "intra", CB | CR, (), (2,)))
+            cus.append(self.unit(32, 32, 5, "inter", CB, ()))
+            return CtuPlan(cus)
+        kind = "inter" if ctu % 4 == 2 else "intra"
+        return CtuPlan([self.unit(0, 0, 6, kind, CB if kind == "inter" else CR, (1,))])
+
+    def unit(self, x, y, log2, mode, components, luma_leaves, chroma_leaves=(3,)):
+        rng = self.rng
+        tree = chroma_tree(rng, log2, components, luma_leaves, chroma_leaves)
+        if mode == "intra" or self.intra_only:
+            part_mode = rec.PART_NxN if log2 == 3 else rec.PART_2Nx2N
+            modes = [rng.randrange(35) for _ in range(4 if log2 == 3 else 1)]
+            return CuPlan(x, y, log2, "intra", part_mode=part_mode, luma_modes=modes,
+                          chroma_mode=rng.randrange(5), tree=tree)
+        pu = PuPlan(merge_flag=0, ref_idx_l0=0, mvd_l0=(rng.randint(-9, 9), rng.randint(-9, 9)))
+        return CuPlan(x, y, log2, "inter", pus=[pu], tree=tree)
+
+
+def with_chroma_flags(streams):
+    """The streams followed by a picture of ChromaFlagPlanner CUs."""
+    writer = StreamWriter(random.Random(13), junk_fields=True)
+    writer.picture(Picture(*CHROMA_PICTURE), [SliceSpec(0, CHROMA_CONFIG)], ChromaFlagPlanner(random.Random(14)))
+    streams.records += writer.streams.records
+    streams.coefficients += writer.streams.coefficients
+    return streams
+
+
 def case_reset_a():
     rng = random.Random(41)
     writer = StreamWriter(rng)
@@ -821,8 +912,8 @@ def group_counts(pattern):
 
 CASE_BUILDERS = {
     "workload": case_workload,
-    "random": lambda: case_random(11, [(128, 72, (), None), (136, 64, (2,), (rec.SLICE_B,)),
-                                       (72, 120, (), (rec.SLICE_P, rec.SLICE_B))]),
+    "random": lambda: with_chroma_flags(case_random(11, [(128, 72, (), None), (136, 64, (2,), (rec.SLICE_B,)),
+                                                         (72, 120, (), (rec.SLICE_P, rec.SLICE_B))])),
     "random_stall": lambda: case_random(12, [(72, 64, (), (rec.SLICE_I, rec.SLICE_B)),
                                              (128, 64, (1,), (rec.SLICE_P,))]),
     "reset_a": case_reset_a,

@@ -234,3 +234,13 @@ def test_wavefront_row_edges():
         writer.picture(picture_in, specs, planners)
     assert gen.edge_patterns(pack_beats(model.run(writer.streams).sequence)) >= gen.EDGE_PATTERNS
     decode_variants(sequence, planner, seed)
+
+
+def test_chroma_flags_above_their_blocks():
+    """cbf_cb and cbf_cr coded at nodes whose first blocks carry no chroma
+    levels: 64x64 and 32x32 CUs with chroma in their last block alone, and
+    8x8 CUs of four 4x4 luma blocks; all intra in the first picture."""
+    picture = Picture(*gen.CHROMA_PICTURE)
+    sequence = [(picture, [SliceSpec(0, replace(gen.CHROMA_CONFIG, slice_type=rec.SLICE_I))]),
+                (picture, [SliceSpec(0, gen.CHROMA_CONFIG)])]
+    decode_variants(sequence, lambda: gen.ChromaFlagPlanner(random.Random(14)), 14)
