@@ -80,4 +80,9 @@ R16   A 32x32 inter CU of four 16x16 blocks, only the      medium   The TU recor
       luma blocks codes its chroma flags before the first                                                           decoding such a picture
       one; chroma flags in the luma TU record that
       precedes the chroma blocks come too late
+R17   A block that idles for hundreds of cycles at every   medium   The cycles from the first beat to the last are  Bench run ``workload``, which fails on the base
+      CTU boundary passes both throughput checks, because           held to the least beat count plus 44 for each   RTL by 26 cycles, 13 idle at each CTU boundary
+      the figure takes the best 1,024 cycles and the beat           initialization, save or restore between them    without a save or restore (run
+      count leaves idle cycles out                                  (interface 4.1); the workload is four dense     throughput_sustained)
+                                                                    CTUs over a row change, a save and a restore
 ===== ==================================================== ======== =============================================== ===============================================

@@ -344,8 +344,16 @@ is cut into segments at every context initialization, restore and save
 remaining bins that fits the limits above, and a beat also ends after a
 terminate bin whose value is 1. The number of beats in each segment is
 therefore the least that any partition of that segment can reach. Slot 1 is
-used only when slot 0 is. With the coder always ready, once
-the block's buffers are filled, it gives at most one beat a cycle.
+used only when slot 0 is.
+
+The block gives at most one beat a cycle. Once its buffers are full, with
+the coder always ready and every CTU's groups and records written before the
+block reaches that CTU, it gives a beat in every cycle from its first beat to
+its last, except while the context file holds for an initialization, save or
+restore between them. Each such hold may take at most 44 cycles. No other
+cycle without a beat is allowed, at a CTU boundary or anywhere else, so the
+cycles from the first beat to the last are at most the least beat count plus
+44 for each of these events.
 
 Because a beat is never closed for lack of input, the last beat of a CTU
 that ends neither a slice nor a subset (up to two context-coded and sixteen

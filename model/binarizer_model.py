@@ -7,7 +7,7 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 from model.bin_merge import merge, pack_beats, min_beats, beat_count
-from model.bins import Bin, CONTEXT
+from model.bins import Bin, CONTEXT, Token
 from model.context_file import ContextFile
 from model.cu_sequencer import CuSequencer
 from model.residual import Bank, GROUPS_PER_CTU, code_block
@@ -104,6 +104,15 @@ class Result:
     def min_beats(self):
         return min_beats(self.sequence)
 
+    @property
+    def holds(self):
+        """Initializations, saves and restores between the first beat and the last."""
+        packed = pack_beats(self.sequence)
+        beats = [index for index, item in enumerate(packed) if not isinstance(item, Token)]
+        if not beats:
+            return 0
+        return sum(1 for item in packed[beats[0]:beats[-1]] if isinstance(item, Token))
+
 
 def run(streams, revision="base"):
     """Beats that the block gives for the transfers at its input ports."""
@@ -176,7 +185,7 @@ def write_case(folder, streams, result):
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     info = [len(streams.coefficients), len(streams.records), len(result.beats),
-            result.context_bins, result.min_beats, result.ctus, 0, 0]
+            result.context_bins, result.min_beats, result.ctus, result.holds, 0]
     lines = {
         "coef.hex": [coef_line(*transfer) for transfer in streams.coefficients],
         "rec.hex": [rec_line(*transfer) for transfer in streams.records],

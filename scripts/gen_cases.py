@@ -404,13 +404,15 @@ def random_picture(writer, rng, picture, planner, config, slices=2, slice_types=
 # ============================================================================
 
 def case_workload():
+    # Four CTUs in two rows with entropy sync, so that the run meets CTU
+    # boundaries, a row change, a save and a restore.
     flips = set()
     for _ in range(4):
         rng = random.Random(1)
         writer = StreamWriter()
         planner = DensePlanner(rng, flips=flips)
-        config = SliceConfig(slice_type=rec.SLICE_I, slice_qp=30, max_depth_intra=0)
-        writer.picture(Picture(128, 64), [SliceSpec(0, config)], planner)
+        config = SliceConfig(slice_type=rec.SLICE_I, slice_qp=30, max_depth_intra=0, entropy_sync=1)
+        writer.picture(Picture(128, 128), [SliceSpec(0, config)], planner)
         odd = odd_runs(*sequence_with_blocks(writer.streams))
         if not odd:
             break

@@ -22,6 +22,7 @@ module binarizer_tb;
   localparam int DRAIN_CYCLES    = 256;
   localparam int RUN_CYCLES_MAX  = 1000000;
   localparam int POWER_UP_EDGES  = 8;
+  localparam int HOLD_CYCLES_MAX = 44;
 
   // ==========================================================================
   // Clock, reset and the design
@@ -143,6 +144,7 @@ module binarizer_tb;
     int    ctx_bins;
     int    least_beats;
     int    ctus;
+    int    holds;
   } case_t;
 
   case_t cases [2];
@@ -237,6 +239,7 @@ module binarizer_tb;
     loaded.ctx_bins    = int'(info[3]);
     loaded.least_beats = int'(info[4]);
     loaded.ctus        = int'(info[5]);
+    loaded.holds       = int'(info[6]);
     if (loaded.ctus < 1 || loaded.coef_count < 1 || loaded.rec_count < 1 || loaded.beat_count < 0)
       fail({folder, "info.hex gives no CTU, no group write or no record"});
     if (coef_first + loaded.coef_count >= COEF_LINES_MAX ||
@@ -345,6 +348,7 @@ module binarizer_tb;
 
   int  coder_phase_left = 0;
   bit  coder_phase_high = 1'b1;
+  bit  coder_hold       = 1'b0;
 
   function automatic bit offer();
     return force_access || !stall_mode || random_below(8) < 5;
@@ -378,7 +382,9 @@ module binarizer_tb;
     end
 
     // coder
-    if (beat_next >= beat_end || !(stall_mode || coder_stall_mode)) begin
+    if (coder_hold) begin
+      bin_ready = 1'b0;
+    end else if (beat_next >= beat_end || !(stall_mode || coder_stall_mode)) begin
       bin_ready = 1'b1;
     end else if (coder_stall_mode) begin
       // Long stalls fill every FIFO and hold the quantizer ports back.
@@ -407,6 +413,7 @@ module binarizer_tb;
   int  run_cycles       = 0;
   int  coef_taken_edge  = 0;
   int  rec_taken_edge   = 0;
+  int  first_beat_cycle = 0;
   int  last_beat_cycle  = 0;
   int  ctx_bins_seen    = 0;
   int  window_bins [WINDOW_CYCLES];
@@ -504,6 +511,7 @@ module binarizer_tb;
         ctx_count       = ctx_bins_of(bin_beat);
         ctx_bins_seen  += ctx_count;
         last_beat_cycle = run_cycles + 1;
+        if (first_beat_cycle == 0) first_beat_cycle = last_beat_cycle;
         moved           = 1'b1;
       end
     end
@@ -665,6 +673,35 @@ module binarizer_tb;
     finish_case();
   endtask
 
+  // The workload's coder starts once the quantizer has written two CTUs, so
+  // that the measured run begins with the block's buffers full.
+  task automatic fill_then_code();
+    int closed;
+    int coef_stop;
+    closed    = 0;
+    coef_stop = cases[0].coef_first;
+    while (closed < 2 && coef_stop < coef_end) begin
+      if (coef_lines[coef_stop][265]) closed++;
+      coef_stop++;
+    end
+    while (coef_next < coef_stop) next_slot();
+    coder_hold = 1'b0;
+  endtask
+
+  // A beat every cycle from the first to the last, but for the context
+  // file's holds between them.
+  task automatic sustained_check();
+    int span;
+    int allowed;
+    span    = last_beat_cycle - first_beat_cycle + 1;
+    allowed = cases[0].least_beats + cases[0].holds * HOLD_CYCLES_MAX;
+    $display("workload: first beat at cycle %0d, last at cycle %0d, %0d cycles; least beats %0d, holds %0d of at most %0d cycles, %0d cycles allowed",
+             first_beat_cycle, last_beat_cycle, span, cases[0].least_beats, cases[0].holds, HOLD_CYCLES_MAX, allowed);
+    if (span > allowed)
+      fail($sformatf("workload took %0d cycles from its first beat to its last, %0d more than the least beats and holds allow",
+                     span, span - allowed));
+  endtask
+
   initial begin : main
     string modes;
 
@@ -706,7 +743,9 @@ module binarizer_tb;
       reset_then_start(6, 0);
       reset_between_streams(5);
     end else begin
+      coder_hold = test_name == "workload";
       reset_then_start(POWER_UP_EDGES, 0);
+      if (coder_hold) fill_then_code();
       finish_case();
     end
 
@@ -718,6 +757,7 @@ module binarizer_tb;
       $display("workload: %0d beats, least %0d, best %0d context-coded bins in %0d cycles",
                beat_next - cases[0].beat_first, cases[0].least_beats, window_best, WINDOW_CYCLES);
       $display("FIGURE ctx_mbins_per_s %0.1f", window_best * 1000.0 / (WINDOW_CYCLES * period_ns));
+      sustained_check();
     end
     $display("%s: %0d context-coded bins, last beat at cycle %0d", test_name, ctx_bins_seen, last_beat_cycle);
     $display("FIGURE cycles %0d", last_beat_cycle);
