@@ -1,0 +1,121 @@
+# ----------------------------------------------------------------------------
+# views.mk
+# Hand-off views for chip integration
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR      ?= $(FLOW_BUILD)/views
+VIEW_WORK      := $(VIEWS_DIR)/work
+VIEW_THREADS   := 4
+VIEW_CORNERS   := ss ff tt
+VIEW_OBSTRUCTED := M1 M2 M3 M4 M5 M6 M7
+FINAL_DB       := $(FINAL_DIR)/$(TOP).odb
+FINAL_NETLIST  := $(FINAL_DIR)/$(TOP).v
+LIBS_TYPICAL   := $(call cell_libs,TT)
+
+view_libs_ss    = $(LIBS_SLOW) $(MACRO_LIBS)
+view_libs_ff    = $(LIBS_FAST) $(MACRO_LIBS)
+view_libs_tt    = $(LIBS_TYPICAL) $(MACRO_LIBS)
+
+VIEW_LEF        = $(VIEWS_DIR)/$(TOP).lef
+VIEW_SPEF       = $(VIEWS_DIR)/$(TOP).spef
+VIEW_SDCS       = $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
+VIEW_LIBS       = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEW_FILES      = $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEW_LEF) $(VIEW_SPEF) $(VIEW_SDCS) $(VIEW_LIBS)
+
+.PHONY: views check-views test-views-check
+
+views: $(VIEWS_DIR)/check.txt
+
+# ============================================================================
+# Copies
+# ============================================================================
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).v: $(FINAL_DEF)
+	mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_NETLIST) $@
+
+# ============================================================================
+# Abstract and parasitics
+# ============================================================================
+
+VIEW_STAMP := $(VIEWS_DIR)/stamp
+
+$(VIEW_STAMP): FORCE $(FINAL_DEF)
+	@mkdir -p $(VIEWS_DIR)
+	$(call stamp,$(FINAL_DB) flow/views.tcl $(FLOW_COMMON),$(VIEW_OBSTRUCTED))
+
+$(VIEW_SPEF): $(VIEW_STAMP)
+	mkdir -p $(VIEW_WORK)
+	FLOW_IN=$(FINAL_DB) FLOW_OUT=$(VIEWS_DIR) FLOW_VIEW=abstract FLOW_OBSTRUCTED="$(VIEW_OBSTRUCTED)" \
+	  $(RUN_LAYOUT) flow/views.tcl > $(VIEWS_DIR)/abstract.log 2>&1 || { tail -30 $(VIEWS_DIR)/abstract.log; false; }
+
+$(VIEW_LEF): $(VIEW_SPEF)
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEW_SPEF) constraints/%.sdc
+	FLOW_IN=$(FINAL_DB) FLOW_OUT=$(VIEWS_DIR) FLOW_VIEW=sdc FLOW_MODE=$* FLOW_SDC=constraints/$*.sdc \
+	  FLOW_SCAN_EN_FREE=0 FLOW_CLOCK_TREE_BUILT=1 \
+	  $(RUN_LAYOUT) flow/views.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 || { tail -30 $(VIEWS_DIR)/sdc_$*.log; false; }
+
+# ============================================================================
+# Timing models
+# ============================================================================
+
+# The model takes the driving cell of the clock port into every arc, so the
+# models are written from a copy of the functional constraints without the
+# driving cells.
+VIEW_FUNC_SDC := $(VIEW_WORK)/func_model.sdc
+
+$(VIEW_FUNC_SDC): $(FUNC_SDC)
+	mkdir -p $(VIEW_WORK)
+	grep -q '^set_driving_cell' $< || { echo "$<: no set_driving_cell line to take out"; false; }
+	sed '/^set_driving_cell/d' $< > $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEW_SPEF) $(VIEW_FUNC_SDC)
+	FLOW_IN=$(FINAL_DB) FLOW_OUT=$(VIEWS_DIR) FLOW_VIEW=liberty FLOW_CORNER=$* FLOW_VIEW_LIBS="$(view_libs_$*)" \
+	  FLOW_SDC=$(VIEW_FUNC_SDC) FLOW_SCAN_EN_FREE=0 FLOW_CLOCK_TREE_BUILT=1 \
+	  $(RUN_LAYOUT) flow/views.tcl > $(VIEWS_DIR)/lib_$*.log 2>&1 || { tail -30 $(VIEWS_DIR)/lib_$*.log; false; }
+
+$(VIEW_FILES): PLACE_THREADS := $(VIEW_THREADS)
+
+# ============================================================================
+# Check
+# ============================================================================
+
+# The slow corner comes first, then the fast one; the slow model must stand at
+# the specification's 0.63 V and 100 C.
+CHECK_VIEWS = $(PYTHON) scripts/check_views.py --top $(TOP) --final $(FINAL_DIR) --corners $(VIEW_CORNERS) \
+  --slow-conditions 0.63 100 --clock clk --modes func shift --model-mode func --obstructed $(VIEW_OBSTRUCTED)
+
+$(VIEWS_DIR)/check.txt: $(VIEW_FILES) scripts/check_views.py
+	$(CHECK_VIEWS) --views $(VIEWS_DIR) > $@.new || { cat $@.new; false; }
+	mv $@.new $@
+	cat $@
+
+check-views:
+	$(CHECK_VIEWS) --views $(VIEWS_DIR)
+
+# Each case spoils a copy of one view, and the check must fail on it with the
+# fault that the case expects. The other views are linked, not copied.
+VIEW_CASES_DIR := $(VIEWS_DIR)/cases
+
+test-views-check: $(VIEWS_DIR)/check.txt
+	for case in tests/cases/views_check/*.sed; do \
+	  name=$$(basename $$case .sed); folder=$(VIEW_CASES_DIR)/$$name; \
+	  view=$$(sed -n 's/^# view: //p' $$case); expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  rm -rf $$folder && mkdir -p $$folder; \
+	  for file in $(notdir $(VIEW_FILES)); do ln -s $(abspath $(VIEWS_DIR))/$$file $$folder/$$file; done; \
+	  rm $$folder/$$view && sed -f $$case $(VIEWS_DIR)/$$view > $$folder/$$view; \
+	  if cmp -s $$folder/$$view $(VIEWS_DIR)/$$view; then echo "$$name: the case changed nothing"; exit 1; fi; \
+	  if $(CHECK_VIEWS) --views $$folder > $$folder/check.log; then \
+	    echo "$$name: the check passed a spoilt input"; exit 1; fi; \
+	  grep -qF -- "$$expect" $$folder/check.log || { echo "$$name: no fault '$$expect'"; exit 1; }; \
+	  echo "$$name: failed as expected"; \
+	done
