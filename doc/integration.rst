@@ -1,0 +1,216 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst
+.. Hand-off views and integration notes
+.. ----------------------------------------------------------------------------
+
+================================
+Binarizer integration notes
+================================
+
+1. Views
+========
+
+The binarizer is handed to chip integration as a hard block with one clock,
+one reset, sixteen scan chains and three valid/ready interfaces on its south
+edge. ``make views`` builds its views from the routed database of the
+revision (``REVISION=base`` by default, ``REVISION=final`` for the final
+revision) into ``build/REVISION/views/`` and checks them. A view is written
+again whenever the routed database, the view script or the constraints
+change. The views are listed below.
+
+======================= ========================================================
+File                    Content
+======================= ========================================================
+binarizer.gds           layout, a copy of the final GDS
+binarizer.v             routed netlist without taps and fill, a copy
+binarizer.lef           abstract: pins, supply pins, obstructions
+binarizer.spef          parasitics extracted from the routed database
+binarizer_func.sdc      functional constraints as the block is timed
+binarizer_shift.sdc     scan shift constraints as the block is timed
+binarizer_ss.lib        timing model of the functional mode at SS
+binarizer_ff.lib        timing model of the functional mode at FF
+binarizer_tt.lib        timing model of the functional mode at TT
+check.txt               result of the view check
+======================= ========================================================
+
+The layout, netlist and parasitics serve flat timing at the top and the
+final merge. The abstract and the timing models serve placement, routing and
+timing of the top with the block as one cell.
+
+2. Corners and conditions
+=========================
+
+Each timing model is written in a session of its own with only its corner's
+libraries loaded, because a session with several corners gives the fast model
+the slow corner's clock-to-output. The kit has one set of extraction rules,
+so one SPEF serves every corner. The corners are given below.
+
+====== =================== ======== =========== ===============================
+Corner Cell libraries      Voltage  Temperature Use
+====== =================== ======== =========== ===============================
+SS     RVT, LVT, SLVT SS   0.63 V   100 C       setup, the specification's
+                                                corner
+FF     RVT, LVT, SLVT FF   0.77 V   0 C         hold
+TT     RVT, LVT, SLVT TT   0.70 V   25 C        typical timing and power
+====== =================== ======== =========== ===============================
+
+The SRAM macros have a typical view only, which every corner uses with 10%
+derates either way. Every figure that rests on a macro path, such as the
+models' minimum period, is therefore an estimate.
+
+3. Pins
+=======
+
+The signal pins lie on two edges of the die, which is 273.132 x 135.000 um.
+Their functions are given in section 1 of the interface specification
+(``doc/interface.rst``), and their orders in the pin-order files under
+``flow/pins/``, which are fixed for both revisions.
+
+========= ================== ===== ===== =======================================
+Group     Order file         Pins  Layer Place
+========= ================== ===== ===== =======================================
+coef      quantizer.order    268   M5    south edge, under the tile array
+bin       coder.order        53    M5    south edge, under the third tile channel
+rec       quantizer.order    67    M5    south edge, under the record store
+test      test.order         35    M4    west edge, in the south band
+========= ================== ===== ===== =======================================
+
+South pins stand at a pitch of 0.192 um and west pins at 0.384 um. Each pin
+shape is 0.024 um wide and 0.084 um deep, flush with the die edge, so the top
+must reach each pin on its own layer from outside the die.
+
+The abstract obstructs M1 to M7 over the whole die, as the kit's SRAM
+abstracts do, and the obstruction covers the pin shapes, which the router
+accepts as it does on the SRAMs. The top can therefore route no signal over
+the block. M8 and M9 carry no obstruction.
+
+4. Supply pins and grid
+=======================
+
+The block's grid ends in a mesh on M8 and M9, whose straps are the supply
+pins ``VDD`` and ``VSS`` of the abstract. The top's grid must meet these
+straps with its own M8 and M9 or connect to them from above. The mesh is
+described below (section 5 of ``doc/floorplan.rst``).
+
+===== ===== ======= ======= ========== ============== ==============
+Layer Width Spacing Pitch   Direction  VDD straps     VSS straps
+===== ===== ======= ======= ========== ============== ==============
+M8    1.600 1.100   5.400   horizontal 24             25
+M9    1.600 1.100   5.400   vertical   50             51
+===== ===== ======= ======= ========== ============== ==============
+
+Widths, spacings and pitches are in um. Each M8 strap spans the die width
+and each M9 strap its height.
+
+The block's static drop is computed at sign-off with the chip's bumps as
+sources directly on its M9 straps (section 5 of ``doc/floorplan.rst``). The
+figure of record is that of the second whole sign-off
+(``runs/signoff_second.rst``, row ``signoff_second`` of ``runs/runs.csv``),
+11.2 mV (1.60%) on VDD, the worse rail, at TT with the workload's activity. The drop of the top's
+grid from the bumps to these straps adds to the block's own, so the
+specification's limit of 3% a rail is shared between the two levels, and
+the top has at most the difference left for its own share.
+
+5. Clocking
+===========
+
+The block has one clock pin, ``clk``, which carries ``core_clk`` (1.111 ns)
+in the functional mode and ``scan_clk`` (10 ns) in scan shift. The clock tree
+lies inside the block and starts at ``clk``. It reaches every flip-flop, the
+clock gates and the 18 SRAM macros (section 6 of ``doc/floorplan.rst``).
+The make final clock report of the routed base revision gives a mean
+insertion delay of 286.4 ps at SS and 174.0 ps at FF, with the constraints'
+driving cell on ``clk``.
+
+The port budgets of the specification count from the mean clock arrival at
+the port registers, not from ``clk``. The written SDC files express this by
+a ``-reference_pin`` on every port delay, which names the register clock pin
+nearest the mean arrival. A top that times the block flat can read these
+files with the netlist and SPEF. A top that uses the timing models needs no
+reference pin, because the models' arcs count from ``clk`` and so contain
+the insertion delay.
+
+The models are written from a copy of the functional constraints without
+``set_driving_cell``, because the model writer would count the driving cell
+of ``clk`` into every arc. Their clock arcs hold the tree's delay as
+``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk``. Their setup and
+hold arcs and their minimum period include the block's 5% derates and the
+10% on the SRAM macros. Their clock-to-output arcs and clock tree paths are
+the corner's plain delays, so the top derates them as its own cells. The
+figures of ``make views`` on the routed base revision with the fixed outline
+(commit 29ef679) are given below, at zero input transition and the least
+output load of each table.
+
+============================= ================ ================ ================
+Figure                        SS               FF               TT
+============================= ================ ================ ================
+Clock tree path, min to max   224.3 to 279.9   139.2 to 174.8   169.7 to 212.6
+Clock to output               364.3 to 602.1   205.9 to 330.5   263.0 to 429.8
+Setup arcs                    -164.6 to 121.6  -110.4 to 56.3   -132.1 to 84.0
+Hold arcs                     50.0 to 163.4    52.5 to 116.2    53.5 to 131.3
+Minimum period                1075.8           609.0            765.7
+============================= ================ ================ ================
+
+All figures are in ps. Every data input needs hold after the edge at ``clk``,
+because the tree delays the capture at the port registers.
+
+6. Reset and scan
+=================
+
+``rst_n`` asserts asynchronously and is released through the two-stage
+``reset_sync`` wrapper. The reset sequence is given in section 7 of the
+interface specification. The constraints bound the wire from ``rst_n`` to the
+synchronizer's first stage to 500 ps and check no hold on it, so the models
+give ``rst_n`` a setup arc and no hold arc.
+
+Every flip-flop is on one of 16 chains, from ``scan_in[i]`` to
+``scan_out[i]``, of equal length within one flip-flop (section 7 of
+``doc/floorplan.rst``). The kit's scan flip-flop has an inverted output only,
+so a chain may invert at every stage. ``scan_en`` enables the shift and opens every clock
+gate. The functional constraints hold ``scan_en`` at 0, so the models give it
+no arc. The shift constraints hold ``scan_en`` at 1 and give every scan and
+data port 40% of the 10 ns period as input or output delay, from the mean
+clock arrival as in the functional mode.
+
+7. Timing exceptions
+====================
+
+The constraints under ``constraints/`` hold no false or multicycle path
+between registers. Their only exceptions are listed below.
+
+============================================ ======== ==========================
+Exception                                    Mode     Reason
+============================================ ======== ==========================
+set_case_analysis 0 on scan_en               func     functional mode
+set_case_analysis 1 on scan_en               shift    scan shift mode
+set_max_delay -ignore_clock_latency 500 ps   both     asynchronous reset input,
+from rst_n                                            bounded into its
+                                                      synchronizer
+set_false_path -hold from rst_n              both     the synchronizer takes
+                                                      rst_n in any phase
+============================================ ======== ==========================
+
+8. Limits of the views
+======================
+
+The views leave out the following, which the top must take from elsewhere:
+
+- a timing model of the scan shift mode, which the top must time flat with the
+  netlist, the SPEF and ``binarizer_shift.sdc``;
+- power and leakage, which the models do not carry;
+- antenna values, which the abstract does not carry, so nets of the top that
+  end on a block pin are checked in the merged GDS only;
+- the SRAM layouts, since the kit ships the macros as abstracts and the GDS
+  holds their cells empty;
+- crosstalk, since the models count every coupling of the SPEF as a
+  capacitance to ground.
+
+``scripts/check_views.py`` holds the views to the netlist and the DEF. Every
+port must be a pin of the abstract and of each model, with its direction,
+and every input but ``clk`` and the inputs held by case analysis must have a
+setup arc. The abstract must have the DEF's die size and supply pin shapes,
+and obstructions on M1 to M7 only. The SPEF must name every net of the
+netlist that has two pins or more, and each SDC must give every port a
+delay. The fast model's clock-to-output must lie below the slow model's on
+every output. ``make test-views-check`` spoils one view at a time
+(``tests/cases/views_check/``), and the check must fail on each.
