@@ -85,4 +85,10 @@ R17   A block that idles for hundreds of cycles at every   medium   The cycles f
       the figure takes the best 1,024 cycles and the beat           initialization, save or restore between them    without a save or restore (run
       count leaves idle cycles out                                  (interface 4.1); the workload is four dense     throughput_sustained)
                                                                     CTUs over a row change, a save and a restore
+R18   Final revision, wavefronts on: the second CTU of a   high     The CU sequencer sends rice_clear, rice_restore Final revision's bench runs (a wavefront
+      row is skipped, so a copy of the Rice statistics              and rice_save markers in the residual request   picture with persistent Rice and a skipped
+      taken when the level unit ends that CTU's last                queue, also for CTUs without residual, and the  wpp_save CTU, slices and tiles); model tests
+      group is never made; the level unit also runs ahead           level unit clears, saves and restores the       of the markers (specification 10.4 and 11)
+      of the context file and sees no slice or row start            statistics from its own register at them
+                                                                    (specification 10.4)
 ===== ==================================================== ======== =============================================== ===============================================
