@@ -3,14 +3,14 @@
 # Hand-off views for chip integration
 # ----------------------------------------------------------------------------
 
-VIEWS_DIR      ?= $(FLOW_BUILD)/views
-VIEW_WORK      := $(VIEWS_DIR)/work
-VIEW_THREADS   := 4
-VIEW_CORNERS   := ss ff tt
+VIEWS_DIR       ?= $(FLOW_BUILD)/views
+VIEW_WORK       := $(VIEWS_DIR)/work
+VIEW_THREADS    := 4
+VIEW_CORNERS    := ss ff tt
 VIEW_OBSTRUCTED := M1 M2 M3 M4 M5 M6 M7
-FINAL_DB       := $(FINAL_DIR)/$(TOP).odb
-FINAL_NETLIST  := $(FINAL_DIR)/$(TOP).v
-LIBS_TYPICAL   := $(call cell_libs,TT)
+FINAL_DB        := $(FINAL_DIR)/$(TOP).odb
+FINAL_NETLIST   := $(FINAL_DIR)/$(TOP).v
+LIBS_TYPICAL    := $(call cell_libs,TT)
 
 view_libs_ss    = $(LIBS_SLOW) $(MACRO_LIBS)
 view_libs_ff    = $(LIBS_FAST) $(MACRO_LIBS)
@@ -48,12 +48,10 @@ $(VIEW_STAMP): FORCE $(FINAL_DEF)
 	@mkdir -p $(VIEWS_DIR)
 	$(call stamp,$(FINAL_DB) flow/views.tcl $(FLOW_COMMON),$(VIEW_OBSTRUCTED))
 
-$(VIEW_SPEF): $(VIEW_STAMP)
+$(VIEW_SPEF) $(VIEW_LEF) &: $(VIEW_STAMP)
 	mkdir -p $(VIEW_WORK)
 	FLOW_IN=$(FINAL_DB) FLOW_OUT=$(VIEWS_DIR) FLOW_VIEW=abstract FLOW_OBSTRUCTED="$(VIEW_OBSTRUCTED)" \
 	  $(RUN_LAYOUT) flow/views.tcl > $(VIEWS_DIR)/abstract.log 2>&1 || { tail -30 $(VIEWS_DIR)/abstract.log; false; }
-
-$(VIEW_LEF): $(VIEW_SPEF)
 
 # ============================================================================
 # Constraints
