@@ -148,7 +148,9 @@ The block codes with a CTB of 64x64, a minimum CU of 8x8, transform blocks of
 4x4 to 32x32, 4:2:0 chroma, and transform skip on 4x4 blocks only. PCM, CU
 transquant bypass, dependent slice segments, chroma QP offsets and
 cross-component prediction are not used. In the base revision bits 9:6 must
-be zero.
+be zero. In the final revision they may change from one slice to the next,
+although a stream that conforms to ITU-T H.265 keeps them for a whole
+sequence, because the standard carries them in the sequence parameter set.
 
 3.3 CTU record (type 2)
 -----------------------
@@ -287,8 +289,10 @@ Bits    Field                          Note
 ======= ============================== =======================================
 
 Fields of elements that are inferred rather than coded (rqt_root_cbf,
-cbf_luma, split and chroma flags) must hold the inferred value. scanIdx must
-be the one that section 7.4.9.11 of the standard derives. Where sign data
+cbf_luma, split and chroma flags) must hold the inferred value. The explicit
+RDPCM bits (8:3) are read only for a block whose explicit_rdpcm_flag is
+coded in the final revision, and are ignored elsewhere. scanIdx must be the
+one that section 7.4.9.11 of the standard derives. Where sign data
 hiding applies, the quantizer's levels must already carry the parity that
 hides the sign. The level at a block's last position must be nonzero and
 every level after it in scan order must be zero. The block's output for
