@@ -12,6 +12,7 @@ module bin_merge
 
   input  logic   cu_chunk_valid,
   output logic   cu_chunk_ready,
+  output logic   cu_chunk_held,
   input  chunk_t cu_chunk,
 
   input  logic   residual_chunk_valid,
@@ -154,6 +155,7 @@ module bin_merge
   assign space_ok = occupied <= POINTER_BITS'(MOST_BEFORE_WRITE);
 
   assign cu_chunk_ready       = ~residual_mode & ~token_pending & space_ok;
+  assign cu_chunk_held        = residual_mode | token_pending;  // ready low, known from registers
   assign residual_chunk_ready = residual_mode & space_ok;
 
   assign in_chunk  = residual_mode ? residual_chunk : cu_chunk;

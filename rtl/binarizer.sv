@@ -200,6 +200,7 @@ module binarizer
 
   logic        cu_chunk_valid;
   logic        cu_chunk_ready;
+  logic        cu_chunk_held;
   chunk_t      cu_chunk;
 
   record_store u_record_store (
@@ -229,6 +230,7 @@ module binarizer
     .request        (request),
     .cu_chunk_valid (cu_chunk_valid),
     .cu_chunk_ready (cu_chunk_ready),
+    .cu_chunk_held  (cu_chunk_held),
     .cu_chunk       (cu_chunk)
   );
 
@@ -252,6 +254,7 @@ module binarizer
     .scan_en              (scan_en),
     .cu_chunk_valid       (cu_chunk_valid),
     .cu_chunk_ready       (cu_chunk_ready),
+    .cu_chunk_held        (cu_chunk_held),
     .cu_chunk             (cu_chunk),
     .residual_chunk_valid (residual_chunk_valid),
     .residual_chunk_ready (residual_chunk_ready),

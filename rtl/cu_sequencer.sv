@@ -22,6 +22,7 @@ module cu_sequencer
 
   output logic              cu_chunk_valid,
   input  logic              cu_chunk_ready,
+  input  logic              cu_chunk_held,
   output chunk_t            cu_chunk
 );
 
@@ -99,6 +100,7 @@ module cu_sequencer
   localparam int CU_CTX_WIDTH   = index_width(last_cu_context());
   localparam int ELEMENT_CTX    = 5;
   localparam int ELEMENT_BYPASS = 32;
+  localparam int HEAD_CTX       = 8;
 
   typedef logic [CU_CTX_WIDTH-1:0] cu_ctx_t;
 
@@ -128,6 +130,19 @@ module cu_sequencer
     cu_ctx_t [ELEMENT_CTX-1:0]      context_index;
     logic [CHUNK_BINS-1:0]          value;
   } stored_chunk_t;
+
+  // The head of the chunk FIFO, into which elements fold while it waits:
+  // bins 0 to 7 can be context-coded.
+  typedef struct packed {
+    chunk_kind_t                    kind;
+    logic [4:0]                     count;
+    logic [1:0]                     init_type;
+    logic [5:0]                     qp;
+    logic [HEAD_CTX-1:0]            context_coded;
+    logic [1:0]                     terminate;
+    cu_ctx_t [HEAD_CTX-1:0]         context_index;
+    logic [CHUNK_BINS-1:0]          value;
+  } head_chunk_t;
 
   // A residual request as stored, without the final revision's fields
   typedef struct packed {
@@ -183,6 +198,22 @@ module cu_sequencer
     logic swapped;
     swapped = (type_of_slice == SLICE_B) ^ init_flag;
     return (type_of_slice == SLICE_I) ? 2'd0 : {swapped, ~swapped};
+  endfunction
+
+  function automatic head_chunk_t widen(input stored_chunk_t chunk);
+    head_chunk_t wide;
+    wide           = '0;
+    wide.kind      = chunk.kind;
+    wide.count     = chunk.count;
+    wide.init_type = chunk.init_type;
+    wide.qp        = chunk.qp;
+    wide.terminate = chunk.terminate;
+    wide.value     = chunk.value;
+    for (int i = 0; i < ELEMENT_CTX; i++) begin
+      wide.context_coded[i] = chunk.context_coded[i];
+      wide.context_index[i] = chunk.context_index[i];
+    end
+    return wide;
   endfunction
 
   function automatic logic [ELEMENT_BYPASS-1:0] ones(input logic [5:0] count);
@@ -1345,26 +1376,37 @@ module cu_sequencer
 
   // Two entries with the head always in chunk_head, so that the merge sees
   // register outputs and the walk waits only on the registered fill level.
-  stored_chunk_t chunk_head;
-  stored_chunk_t chunk_tail;
-  logic [1:0]    chunk_count;
-  logic          chunk_pop;
-  logic          head_load;
-  logic          tail_load;
-  logic          head_clk;
-  logic          tail_clk;
+  head_chunk_t            chunk_head;
+  stored_chunk_t          chunk_tail;
+  logic [1:0]             chunk_count;
+  logic                   chunk_pop;
+  logic                   chunk_enter;
+  logic                   head_load;
+  logic                   tail_load;
+  logic                   head_clk;
+  logic                   tail_clk;
+  logic                   fold;
+  logic                   fold_fits;
+  logic [5:0]             fold_total;
+  logic [5:0]             fold_ctx_end;
+  logic [CHUNK_BINS-1:0]  fold_value;
+  logic [HEAD_CTX-1:0]    fold_coded;
+  cu_ctx_t [HEAD_CTX-1:0] fold_index [4];
+  head_chunk_t            head_folded;
 
   assign chunk_space = chunk_count != 2'd2;
   assign chunk_pop   = cu_chunk_valid & cu_chunk_ready;
-  assign head_load   = (chunk_push & ((chunk_count == 2'd0) | (chunk_count == 2'd1 & chunk_pop)))
-                     | (chunk_pop & (chunk_count == 2'd2));
-  assign tail_load   = chunk_push & (chunk_count == 2'd1) & ~chunk_pop;
+  assign chunk_enter = chunk_push & ~fold;
+  assign head_load   = (chunk_enter & ((chunk_count == 2'd0) | (chunk_count == 2'd1 & chunk_pop)))
+                     | (chunk_pop & (chunk_count == 2'd2))
+                     | fold;
+  assign tail_load   = chunk_enter & (chunk_count == 2'd1) & ~chunk_pop;
 
   always_ff @(posedge clk) begin
     if (rst)
       chunk_count <= '0;
     else
-      chunk_count <= chunk_count + {1'b0, chunk_push} - {1'b0, chunk_pop};
+      chunk_count <= chunk_count + {1'b0, chunk_enter} - {1'b0, chunk_pop};
   end
 
   clock_gate u_head_gate (
@@ -1382,11 +1424,65 @@ module cu_sequencer
   );
 
   always_ff @(posedge head_clk) begin
-    chunk_head <= (chunk_count == 2'd2) ? chunk_tail : chunk_next;
+    if (fold)
+      chunk_head <= head_folded;
+    else
+      chunk_head <= widen((chunk_count == 2'd2) ? chunk_tail : chunk_next);
   end
 
   always_ff @(posedge tail_clk) begin
     chunk_tail <= chunk_next;
+  end
+
+  // ==========================================================================
+  // Folding into the head
+  // ==========================================================================
+
+  // While the merge codes a residual block it takes no CU chunk. An element
+  // of bins is then appended to a lone head where it fits, so that the walk
+  // reaches the next CTU's first residual request in time and the merge takes
+  // the CU syntax of a CTU boundary in two chunks. The hold comes from merge
+  // registers, which keeps the merge's ready out of the head's input select.
+  assign fold_total   = {1'b0, chunk_head.count} + element_total;
+  assign fold_ctx_end = {1'b0, chunk_head.count} + {3'd0, element_q.ctx_count};
+
+  // Terminate bins stay in bins 0 and 1, so a terminate element never folds.
+  assign fold_fits = (chunk_head.kind == CHUNK_BINS_KIND)
+                   & (element_q.kind == CHUNK_BINS_KIND)
+                   & ~element_q.terminate
+                   & ~element_split
+                   & (fold_total <= 6'd16)
+                   & ((element_q.ctx_count == 3'd0) | (fold_ctx_end <= 6'(HEAD_CTX)));
+
+  assign fold = chunk_push & fold_fits & (chunk_count == 2'd1) & cu_chunk_held;
+
+  always_comb begin
+    fold_value = chunk_next.value << chunk_head.count;
+
+    fold_index[0] = '0;
+    for (int i = 0; i < ELEMENT_CTX; i++)
+      fold_index[0][i] = chunk_next.context_index[i];
+    for (int stage = 0; stage < 3; stage++) begin
+      for (int i = 0; i < HEAD_CTX; i++) begin
+        if (!chunk_head.count[stage])
+          fold_index[stage+1][i] = fold_index[stage][i];
+        else if (i >= (1 << stage))
+          fold_index[stage+1][i] = fold_index[stage][i - (1 << stage)];
+        else
+          fold_index[stage+1][i] = '0;
+      end
+    end
+    fold_coded = HEAD_CTX'(chunk_next.context_coded) << chunk_head.count;
+
+    // Context bits above a chunk's count are zero, so they merge by OR.
+    head_folded               = chunk_head;
+    head_folded.count         = 5'(fold_total);
+    head_folded.context_coded = chunk_head.context_coded | fold_coded;
+    for (int i = 0; i < HEAD_CTX; i++)
+      head_folded.context_index[i] = chunk_head.context_index[i] | fold_index[3][i];
+    for (int i = 0; i < CHUNK_BINS; i++)
+      if (5'(i) >= chunk_head.count)
+        head_folded.value[i] = fold_value[i];
   end
 
   always_comb begin
@@ -1397,7 +1493,7 @@ module cu_sequencer
     cu_chunk.qp        = chunk_head.qp;
     for (int i = 0; i < CHUNK_BINS; i++)
       cu_chunk.bin[i].value = chunk_head.value[i];
-    for (int i = 0; i < ELEMENT_CTX; i++) begin
+    for (int i = 0; i < HEAD_CTX; i++) begin
       cu_chunk.bin[i].context_coded = chunk_head.context_coded[i];
       cu_chunk.bin[i].context_index = CTX_INDEX_WIDTH'(chunk_head.context_index[i]);
     end
@@ -1410,6 +1506,7 @@ module cu_sequencer
   // invariants
   element_fits: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !element_load || (({3'd0, element.ctx_count} + element.bypass_count <= 6'd32) && (element.ctx_count <= 3'd5)));
+  fold_unread: assert property (@(posedge clk) disable iff (rst !== 1'b0) cu_chunk_held |-> !cu_chunk_ready);
   chunk_fifo_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0) chunk_count <= 2'd2);
 
   // ==========================================================================
