@@ -20,3 +20,5 @@ ir_first,88a2882,sign-off of power and ir,-,-,-,-,-,-,0.510,ir_first.rst,2.83% d
 route_b09e440,b09e440,detailed route,31.8,0.0,9.4,0,6,8117.3,0.510,signoff_second.rst,extracted; 248 edges over the adjusted capacity at global route and 2622 hold buffers at the tree
 signoff_second,b09e440,sign-off,43.0,0.0,9.3,0,6,8117.3,0.510,signoff_second.rst,whole run OPEN on the router markers alone with 1.60% drop and no drc marker beyond stock
 flow_checks_spoilt,b09e440,layout checks,-,-,-,-,-,-,0.510,flow_checks_spoilt.rst,every check of the layout stages failed its spoilt input
+route_29ef679,29ef679,detailed route,33.9,0.0,9.0,0,0,8142.3,0.510,signoff_third.rst,tile rows 0.096 um apart; no router marker
+signoff_third,29ef679,sign-off,46.0,0.0,8.3,0,0,8142.3,0.510,signoff_third.rst,every layout check passed; function checks failed on the new sustained-rate check of the workload run
