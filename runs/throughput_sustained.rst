@@ -184,6 +184,18 @@ its last bulk write, the next beat then spends a cycle in decode and one in
 the update, and the restore has two stages more than the save (the macro
 read and its register). It is not changed here.
 
+The floorplan check of the fix's detail-placed design fails on one fault,
+while that of its global placement, which CI runs, passes::
+
+    FAULT chain 15: after u_cu_sequencer.slice_address[1]$_DFFE_PP_ the chain forks or stops
+
+Timing repair placed a ``CKINVDCx20`` inverter between the last flop of
+chain 15 and the buffer of ``scan_out[15]``, and the check traces chains
+only through cells whose names begin with BUF, HB or INV. A copy of the
+check that also passes ``CKINVDC`` cells finds all 16 chains whole, of 586
+to 587 flops. The base placed with the same flow has no such inverter on a
+chain. The check is not changed here.
+
 The check is applied to the workload run alone, with the coder always ready.
 Folding takes the workload's boundary syntax. Where more CU syntax comes
 before a CTU's first residual block than two chunks hold, as with SAO
