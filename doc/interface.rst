@@ -353,11 +353,27 @@ used only when slot 0 is.
 The block gives at most one beat a cycle. Once its buffers are full, with
 the coder always ready and every CTU's groups and records written before the
 block reaches that CTU, it gives a beat in every cycle from its first beat to
-its last, except while the context file holds for an initialization, save or
-restore between them. Each such hold may take at most 44 cycles. No other
-cycle without a beat is allowed, at a CTU boundary or anywhere else, so the
-cycles from the first beat to the last are at most the least beat count plus
-44 for each of these events.
+its last while its bins come from residual blocks, at CTU boundaries
+included, except while the context file holds for an initialization, save or
+restore. The holds are given below, where W is the number of snapshot words
+(39 in the base revision, 40 in the final). The context file walks one word
+a cycle, and the last word passes the pipeline stages of the table before
+the next beat is decoded.
+
+============== =============== ==================================================
+Event          Cycles, no beat Stages after the last word
+============== =============== ==================================================
+Initialization W + 6           lookup, scale, bulk write, release, decode, update
+Restore        W + 6           macro read, read register, bulk write, release,
+                               decode, update
+Save           W + 4           macro write, release, decode, update
+============== =============== ==================================================
+
+The cycles from the first beat to the last are therefore at most the least
+beat count plus the holds between them. The CU sequencer produces one syntax
+element a cycle, so a stretch of CU syntax whose elements carry fewer than
+two context-coded bins each can leave cycles without a beat. The throughput
+workload has no such stretch.
 
 Because a beat is never closed for lack of input, the last beat of a CTU
 that ends neither a slice nor a subset (up to two context-coded and sixteen

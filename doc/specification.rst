@@ -138,10 +138,11 @@ The live states are held in registers, one 7-bit state {pStateIdx, valMps} a
 context. A bin beat reads both slots' states, computes the updates of
 section 9.3.4.3.2 of the standard, and writes both back in the same cycle.
 When both slots use one context, slot 1 reads slot 0's result and only slot
-1's result is written. Initialization computes section 9.3.2.2 for a few
-contexts a cycle (four a cycle, 41 to 44 cycles in all). Save and restore move four states a word to and from the
+1's result is written. Initialization computes section 9.3.2.2 for four
+contexts a cycle. Save and restore move four states a word to and from the
 64x28 snapshot macro, state 4w+j in bits 7j+6:7j of word w. The context file
-accepts no beat while it initializes, saves or restores.
+accepts no beat while it initializes, saves or restores, and section 4.1 of
+the interface specification gives the cycles that each takes.
 
 2.5 Residual path
 -----------------
@@ -211,7 +212,8 @@ the snapshot is valid, else the states are initialized. Reset, every slice
 record and every tile start clear the valid flag, so that a restore never
 loads states from another slice, tile or an earlier picture. The merge cuts
 beats at the save, and the context file holds its input during the save and
-the restore (41 to 44 cycles each a row).
+the restore
+(section 4.1 of the interface specification gives their hold times).
 
 6. Reset, scan and clocks
 =========================

@@ -7,7 +7,8 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 from model.bin_merge import merge, pack_beats, min_beats, beat_count
-from model.bins import Bin, CONTEXT, Token
+from model.bins import Bin, CONTEXT, SAVE, Token
+from model.contexts import NUM_CONTEXTS_BASE, NUM_CONTEXTS_FINAL
 from model.context_file import ContextFile
 from model.cu_sequencer import CuSequencer
 from model.residual import Bank, GROUPS_PER_CTU, code_block
@@ -89,12 +90,18 @@ def ctu_banks(coefficients):
 # Model
 # ============================================================================
 
+# Cycles without a beat beyond one a snapshot word (interface section 4.1)
+BULK_EXTRA = 6      # initialization and restore
+SAVE_EXTRA = 4
+
+
 @dataclass
 class Result:
     beats: list             # CoderBeat at the bin_* ports
     trace: list             # TracedBin of every bin, for debugging
     sequence: list          # bins and tokens in bitstream order
     ctus: int
+    contexts: int = NUM_CONTEXTS_BASE
 
     @property
     def context_bins(self):
@@ -112,6 +119,17 @@ class Result:
         if not beats:
             return 0
         return sum(1 for item in packed[beats[0]:beats[-1]] if isinstance(item, Token))
+
+    @property
+    def hold_cycles(self):
+        """Cycles without a beat that the holds between the first beat and the last may take."""
+        packed = pack_beats(self.sequence)
+        beats = [index for index, item in enumerate(packed) if not isinstance(item, Token)]
+        if not beats:
+            return 0
+        words = -(-self.contexts // 4)
+        tokens = [item for item in packed[beats[0]:beats[-1]] if isinstance(item, Token)]
+        return sum(words + (SAVE_EXTRA if item.kind == SAVE else BULK_EXTRA) for item in tokens)
 
 
 def run(streams, revision="base"):
@@ -131,7 +149,8 @@ def run(streams, revision="base"):
     beats = context_file.run(packed)
     if len(beats) != beat_count(packed):
         raise AssertionError("beat count mismatch")
-    return Result(beats, context_file.trace, sequence, len(ctus))
+    contexts = NUM_CONTEXTS_FINAL if revision == "final" else NUM_CONTEXTS_BASE
+    return Result(beats, context_file.trace, sequence, len(ctus), contexts)
 
 
 # ============================================================================
@@ -185,7 +204,7 @@ def write_case(folder, streams, result):
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     info = [len(streams.coefficients), len(streams.records), len(result.beats),
-            result.context_bins, result.min_beats, result.ctus, result.holds, 0]
+            result.context_bins, result.min_beats, result.ctus, result.hold_cycles, 0]
     lines = {
         "coef.hex": [coef_line(*transfer) for transfer in streams.coefficients],
         "rec.hex": [rec_line(*transfer) for transfer in streams.records],

@@ -22,7 +22,6 @@ module binarizer_tb;
   localparam int DRAIN_CYCLES    = 256;
   localparam int RUN_CYCLES_MAX  = 1000000;
   localparam int POWER_UP_EDGES  = 8;
-  localparam int HOLD_CYCLES_MAX = 44;
 
   // ==========================================================================
   // Clock, reset and the design
@@ -144,7 +143,7 @@ module binarizer_tb;
     int    ctx_bins;
     int    least_beats;
     int    ctus;
-    int    holds;
+    int    hold_cycles;
   } case_t;
 
   case_t cases [2];
@@ -239,7 +238,7 @@ module binarizer_tb;
     loaded.ctx_bins    = int'(info[3]);
     loaded.least_beats = int'(info[4]);
     loaded.ctus        = int'(info[5]);
-    loaded.holds       = int'(info[6]);
+    loaded.hold_cycles = int'(info[6]);
     if (loaded.ctus < 1 || loaded.coef_count < 1 || loaded.rec_count < 1 || loaded.beat_count < 0)
       fail({folder, "info.hex gives no CTU, no group write or no record"});
     if (coef_first + loaded.coef_count >= COEF_LINES_MAX ||
@@ -694,9 +693,9 @@ module binarizer_tb;
     int span;
     int allowed;
     span    = last_beat_cycle - first_beat_cycle + 1;
-    allowed = cases[0].least_beats + cases[0].holds * HOLD_CYCLES_MAX;
-    $display("workload: first beat at cycle %0d, last at cycle %0d, %0d cycles; least beats %0d, holds %0d of at most %0d cycles, %0d cycles allowed",
-             first_beat_cycle, last_beat_cycle, span, cases[0].least_beats, cases[0].holds, HOLD_CYCLES_MAX, allowed);
+    allowed = cases[0].least_beats + cases[0].hold_cycles;
+    $display("workload: first beat at cycle %0d, last at cycle %0d, %0d cycles; least beats %0d, holds of at most %0d cycles, %0d cycles allowed",
+             first_beat_cycle, last_beat_cycle, span, cases[0].least_beats, cases[0].hold_cycles, allowed);
     if (span > allowed)
       fail($sformatf("workload took %0d cycles from its first beat to its last, %0d more than the least beats and holds allow",
                      span, span - allowed));
