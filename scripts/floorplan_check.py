@@ -16,7 +16,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
 from floorplan import read_order  # noqa: E402
 
 SCAN_FLOP = re.compile(r"^SDFH")
-PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
+# Buffers, hold buffers and inverters, the clock inverters that timing
+# repair also uses on data nets among them
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINVDC)")
 PHYSICAL = ("WELLTAP", "ENDCAP", "SPACER")
 
 
