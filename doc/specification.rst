@@ -306,7 +306,19 @@ Starting utilization 51.0%                 frozen netlist
 ==================== ===================== ==================
 
 A later change of the base RTL needs a reason from a report, a review or a
-failing test, and is recorded with it.
+failing test, and is recorded with it. The changes since the freeze are
+listed below.
+
+======= ================================================ =====================
+Commit  Change and reason                                Record
+======= ================================================ =====================
+9ac1fdf The CU sequencer folds syntax elements into the  runs/
+        chunk waiting at its head while the merge codes  throughput_sustained
+        a residual block, so that no cycle is lost at a
+        CTU boundary (the sustained-rate check of the
+        workload failed by 26 cycles). Cells 45,893,
+        starting utilization 51.3%.
+======= ================================================ =====================
 
 10. Final revision
 ==================
