@@ -56,7 +56,11 @@ Context snapshot fakeram7_64x28    1     14.63 x 6.0  south edge, east of coder
 The tile store forms two rows of six macros in three column pairs at the top
 of the core. In each pair the west macro is mirrored (MY), so that both pin
 edges face one vertical channel. The upper row is bank 0 and the lower row
-bank 1, so each channel serves two macros of each bank. The record store is
+bank 1, so each channel serves two macros of each bank. The lower row stands
+0.096 um (two M4 pitches) below the upper one, because with the rows abutting
+the lowest M4 pin of each upper macro lay 0.048 um from the lower macro's M4
+obstruction, under the 0.072 um spacing that the router then broke
+(``runs/signoff_third.rst``). The record store is
 a mirrored pair of two-macro columns flush with the east edge, bank 0 above
 bank 1, with its own channel. The line store sits R0 in the south-east corner
 beside the record port and the CU sequencer, and the snapshot sits R0 on the
@@ -71,11 +75,12 @@ shared by four channels.
 =================== ============ ============================================
 Size                Value        Derivation
 =================== ============ ============================================
-North band          93.6 um      two rows of 46.8 um, flush with the top
-South band          39.24 um     132.84 - 93.6
+North band          93.696 um    two rows of 46.8 um and their gap, flush with
+                                 the top
+South band          39.144 um    132.84 - 93.696
 Channel             7.614 um     (266.652 - 236.18) / 4, on the site grid
 Rows in a channel   5.454 um     7.614 - 2 x 1.08 of halo
-Channel rows        1,989 um2    5.454 x (3 x 93.6 + 84.0)
+Channel rows        1,991 um2    5.454 x (3 x 93.696 + 84.0)
 =================== ============ ============================================
 
 .. figure:: images/placed.png
