@@ -736,7 +736,7 @@ def edge_patterns(packed):
             if item.kind != SAVE or isinstance(before, Token) or isinstance(after, Token):
                 continue
             slots, next_slots = non_bypass(before), non_bypass(after)
-            if (slots[-1].element == "merge_idx" and slots[-1].kind == CONTEXT and len(next_slots) == 2
+            if (slots and slots[-1].element == "merge_idx" and slots[-1].kind == CONTEXT and len(next_slots) == 2
                     and after[0].element == "end_of_slice_segment_flag" and after[0].value == 0
                     and next_slots[1].element == "split_cu_flag"):
                 found.add(f"save after slot {len(slots) - 1}")
