@@ -22,3 +22,4 @@ signoff_second,b09e440,sign-off,43.0,0.0,9.3,0,6,8117.3,0.510,signoff_second.rst
 flow_checks_spoilt,b09e440,layout checks,-,-,-,-,-,-,0.510,flow_checks_spoilt.rst,every check of the layout stages failed its spoilt input
 route_29ef679,29ef679,detailed route,33.9,0.0,9.0,0,0,8142.3,0.510,signoff_third.rst,tile rows 0.096 um apart; no router marker
 signoff_third,29ef679,sign-off,46.0,0.0,8.3,0,0,8142.3,0.510,signoff_third.rst,every layout check passed; function checks failed on the new sustained-rate check of the workload run
+signoff_base_pass,f2281a4,sign-off,51.3,0.0,8.7,0,0,8202.6,0.513,signoff_base_pass.rst,SIGNOFF PASS with the CU element folding; own checks passed on the routed netlist

@@ -1,16 +1,16 @@
 name,figure,value
 binarizer-base,bench_ctx_mbins_per_s,1800.2
-binarizer-base,bench_cycles,10550
-binarizer-base,cell_area_um2,8117.33
+binarizer-base,bench_cycles,21131
+binarizer-base,cell_area_um2,8202.56
 binarizer-base,core_area_um2,35995.9
 binarizer-base,die_area_um2,36872.8
 binarizer-base,excepted_endpoints,4
 binarizer-base,exceptions,6
-binarizer-base,hold_slack_ns,0.009262
+binarizer-base,hold_slack_ns,0.008676
 binarizer-base,max_delays_ns,0.5
 binarizer-base,period_ns,1.111
-binarizer-base,power_mw,97.0383
-binarizer-base,setup_slack_ns,0.04297
-binarizer-base,synth_cells,45568
-binarizer-base,timed_endpoints,45090
-binarizer-base,wire_length_um,596052
+binarizer-base,power_mw,97.352
+binarizer-base,setup_slack_ns,0.051287
+binarizer-base,synth_cells,45893
+binarizer-base,timed_endpoints,45194
+binarizer-base,wire_length_um,609809
