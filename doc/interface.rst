@@ -358,10 +358,13 @@ included, except while the context file holds for an initialization, save or
 restore. The holds are given below, where W is the number of snapshot words
 (39 in the base revision, 40 in the final). The context file walks one word
 a cycle, and the last word passes the pipeline stages of the table before
-the next beat is decoded.
+the next beat is decoded. The final revision releases its input at the edge
+that writes the last word, one cycle sooner than the base, so it takes one
+cycle less than the bound.
 
 ============== =============== ==================================================
-Event          Cycles, no beat Stages after the last word
+Event          Cycles without  Stages after the last word in the base revision
+               a beat, at most
 ============== =============== ==================================================
 Initialization W + 6           lookup, scale, bulk write, release, decode, update
 Restore        W + 6           macro read, read register, bulk write, release,

@@ -452,3 +452,37 @@ streams to the beats with their states, and computes the least number of
 beats of any bin sequence. The testbench is written from this specification,
 drives the block from cases that the model generates (``tests/cases``), and
 checks every beat against the model.
+
+The final revision's cases are the base cases with range-extension pictures
+appended (``scripts/gen_cases.py --revision final``), so every base picture is
+still checked with the four flags at 0. The appended content of each case is
+listed below.
+
+============= =================================================================
+Case          Appended content
+============= =================================================================
+random        two pictures whose slices draw the four flags each, rich in
+              transform-skip 4x4 blocks of intra and inter CUs, with escapes
+random_stall  one picture of the same kind
+reset_b       I and B slices with every tool and entropy sync, played after
+              each reset
+worst_records 64 inter CUs of four transform-skip 4x4 blocks with RDPCM in
+              both directions, and 64 intra NxN CUs with rotation
+slices        five one-CTU slices of initType 0, 1 and 2, each with its own
+              tools, so that the statistics are cleared at every slice
+wavefront     persistent Rice across CTU rows with a skipped ``wpp_save``
+              CTU, CTUs that move the statistics between a save and its
+              restore, slices starting mid-row and a picture of tiles
+levels        each StatCoeff class taken to 56 and back to 0, cRiceParam
+              rising to 14 within a group, rotated blocks of every scan, and
+              a second slice that clears the statistics
+============= =================================================================
+
+The workload, all_skip and reset_a cases are unchanged. The model's tests
+(``tests/model``) check that each case reaches the content above, and decode
+the model's final-revision streams with libde265 against base-revision
+streams of the same residual. That decoder decides the rotation of a chroma
+block from the CU at the chroma sample position read as a luma position, so
+chroma rotation in pictures that mix intra and inter CUs is kept as an
+expected failure. Its clamp of cRiceParam at 29 and of StatCoeff at 119 is
+never reached by 16-bit levels, which hold them to 14 and 56.
