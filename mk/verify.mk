@@ -50,16 +50,22 @@ test-model: $(VENV_PYTHON)
 # Sign-off runs
 # ============================================================================
 
-.PHONY: signoff-function
+.PHONY: signoff-function signoff-function-final
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function
+
+# The final revision's patch applies, and its bench passes on its own cases.
+signoff-function-final:
+	$(MAKE) REVISION=final final-source
+	signoff run $(SIGNOFF_CONFIG) -D revision=final -D design_json=build/final/design.json --only lock,design,bench \
+	  -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function-final
 
 # ============================================================================
 # CI
 # ============================================================================
 
-CI_STAGES := check-generated test-model signoff-function ci-layout checks test-checks
+CI_STAGES := check-generated test-model signoff-function signoff-function-final ci-layout checks test-checks
 
 .PHONY: ci print-ci-stages
 
