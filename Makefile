@@ -418,7 +418,7 @@ $(CI_DIR)/check_%.txt: $(GLOBAL_DB) flow/check_placed.tcl constraints/%.sdc
 # revision's database, which is built first. SIGNOFF_FLAGS = --record renews
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_START := $(if $(filter final,$(REVISION)),build/base/final/$(TOP).odb)
+SIGNOFF_START := $(if $(filter final,$(REVISION)),build/base/final/$(TOP).def)
 
 .PHONY: signoff
 signoff: $(FINAL_GDS) check-power-sources $(SIGNOFF_START)
@@ -430,7 +430,7 @@ signoff: $(FINAL_GDS) check-power-sources $(SIGNOFF_START)
 	$(if $(filter final,$(REVISION)),$(MAKE) check-frozen-floorplan || status=1;) \
 	exit $$status
 
-build/base/final/$(TOP).odb:
+build/base/final/$(TOP).def:
 	$(MAKE) REVISION=base final
 
 # ============================================================================
