@@ -260,6 +260,21 @@ $(ECO_DB): $(STAMP_DIR)/eco
 	  FLOW_ECO_REPORTS="$(ECO_REPORTS)" FLOW_ECO_SPEF=$(REPORT_DIR)/route_func.txt.spef \
 	  $(RUN_LAYOUT) flow/eco.tcl > $(ROUTE_DIR)/eco.log 2>&1 || { tail -30 $(ROUTE_DIR)/eco.log; false; }
 
+# Listed edits follow the repair, where a revision names a list: each line
+# puts a buffer cell in front of a load pin, and the changed nets are routed
+# again.
+ECO_LIST_final := eco/final_hold.txt
+ECO_LIST       := $(ECO_LIST_$(REVISION))
+ECO_LIST_DB    := $(ROUTE_DIR)/5_4_eco_list.odb
+ROUTED_DB      := $(if $(ECO_LIST),$(ECO_LIST_DB),$(ECO_DB))
+
+$(STAMP_DIR)/eco_list: FORCE $(ECO_DB)
+	$(call stamp,$(ECO_DB) $(ECO_LIST) flow/eco_list.tcl $(FLOW_COMMON),)
+
+$(ECO_LIST_DB): $(STAMP_DIR)/eco_list
+	FLOW_IN=$(ECO_DB) FLOW_OUT=$(ROUTE_DIR) FLOW_ECO_LIST=$(ECO_LIST) \
+	  $(RUN_LAYOUT) flow/eco_list.tcl > $(ROUTE_DIR)/eco_list.log 2>&1 || { tail -30 $(ROUTE_DIR)/eco_list.log; false; }
+
 # ============================================================================
 # Final database, netlist and GDS
 # ============================================================================
@@ -268,12 +283,12 @@ $(ECO_DB): $(STAMP_DIR)/eco
 final: $(REPORT_DIR)/final_func.txt $(REPORT_DIR)/final_shift.txt $(REPORT_DIR)/clock_final.txt
 gds: $(FINAL_GDS)
 
-$(STAMP_DIR)/final: FORCE $(ECO_DB)
-	$(call stamp,$(ECO_DB) flow/final.tcl $(FLOW_COMMON),)
+$(STAMP_DIR)/final: FORCE $(ROUTED_DB)
+	$(call stamp,$(ROUTED_DB) flow/final.tcl $(FLOW_COMMON),)
 
 $(FINAL_DEF): $(STAMP_DIR)/final
 	mkdir -p $(FINAL_DIR)
-	FLOW_IN=$(ECO_DB) FLOW_OUT=$(FINAL_DIR) \
+	FLOW_IN=$(ROUTED_DB) FLOW_OUT=$(FINAL_DIR) \
 	  $(RUN_LAYOUT) flow/final.tcl > $(FINAL_DIR)/final.log 2>&1 || { tail -30 $(FINAL_DIR)/final.log; false; }
 	cat $(FINAL_DIR)/final_checks.txt
 
@@ -430,8 +445,10 @@ signoff: $(FINAL_GDS) check-power-sources $(SIGNOFF_START)
 	$(if $(filter final,$(REVISION)),$(MAKE) check-frozen-floorplan || status=1;) \
 	exit $$status
 
+ifneq ($(REVISION),base)
 build/base/final/$(TOP).def:
 	$(MAKE) REVISION=base final
+endif
 
 # ============================================================================
 # Verification
