@@ -161,3 +161,25 @@ The last mutant breaks the level unit's rate of one cycle for a group without
 remainders, which section 2.5 of the specification states but no port
 measures. The interface does not bound the level unit's cycles, so the bench
 does not check them.
+
+Final revision
+==============
+
+The final revision's whole sign-off (``runs/signoff_final_pass.rst``) drew
+the default 30 mutants and the control set from the patched RTL. One mutant
+of the first set survived, twice:
+
+::
+
+   level_unit.sv:355: u_level_unit.a_data[70] stuck at 0 in '15'((3 << k) + 1) - 15'(sign[n])'
+
+Bit 70 of the group register is the sign of the level at scan position 3,
+and the mutated netlist shows the copy of the compare for cRiceParam 5
+(``7'h61 - sign``). The mutant therefore changes only a negative level of
+exactly 97 at position 3 while cRiceParam is 5, which needs the adaptation,
+since the base caps the parameter at 4. The first added group read the bit
+as bit 6 of the level at position 4, and the next draw left the mutant
+again. The levels case now holds a group that climbs to cRiceParam 5, holds
+it on levels of 96 and meets -97 at position 3, with remainders after it. A
+copy of the RTL with that one compare mutated fails the ``levels`` run at
+beat 13,355, and the RTL passes.

@@ -22,4 +22,8 @@ signoff_second,b09e440,sign-off,43.0,0.0,9.3,0,6,8117.3,0.510,signoff_second.rst
 flow_checks_spoilt,b09e440,layout checks,-,-,-,-,-,-,0.510,flow_checks_spoilt.rst,every check of the layout stages failed its spoilt input
 route_29ef679,29ef679,detailed route,33.9,0.0,9.0,0,0,8142.3,0.510,signoff_third.rst,tile rows 0.096 um apart; no router marker
 signoff_third,29ef679,sign-off,46.0,0.0,8.3,0,0,8142.3,0.510,signoff_third.rst,every layout check passed; function checks failed on the new sustained-rate check of the workload run
-signoff_base_pass,f2281a4,sign-off,51.3,0.0,8.7,0,0,8202.6,0.513,signoff_base_pass.rst,SIGNOFF PASS with the CU element folding; own checks passed on the routed netlist
+signoff_base_pass,570f19c,sign-off,51.3,0.0,8.7,0,0,8202.6,0.513,signoff_base_pass.rst,SIGNOFF PASS with the CU element folding; own checks passed on the routed netlist
+final_first,6133193,sign-off,31.7,0.0,-0.0,0,0,8510.3,0.540,final_first.rst,final revision on the base floorplan; only hold at FF on one input port missed by 0.3 fs
+signoff_final_6e0c249,6e0c249,sign-off,31.7,0.0,4.6,0,0,8510.3,0.540,signoff_final_pass.rst,SIGNOFF PASS after the listed hold buffer; one mutant survived in the level unit's threshold compare
+signoff_final_6aaeadb,6aaeadb,sign-off,31.7,0.0,4.6,0,0,8510.3,0.540,signoff_final_pass.rst,SIGNOFF PASS; the same mutant survived since the added group read its bit wrongly
+signoff_final_pass,1db4a4e,sign-off,31.7,0.0,4.6,0,0,8510.3,0.540,signoff_final_pass.rst,SIGNOFF PASS with every mutant caught and every own check passing

@@ -13,8 +13,8 @@ cycles at each plain CTU boundary that made the workload's sustained-rate
 check fail in ``signoff_third``. The bench then allowed each context-file
 hold the cycles that interface section 4.1 states for it (commit f2281a4).
 The revision was synthesized again and laid out on the unchanged floorplan
-script, with the flow of commit 29ef679, and signed off with ``make signoff
-SIGNOFF_FLAGS=--record`` as one command on 8 jobs. It took 48 minutes and
+script, with the flow of commit 29ef679, and signed off on commit 570f19c
+with ``make signoff SIGNOFF_FLAGS=--record`` as one command on 8 jobs. It took 48 minutes and
 ended::
 
    SIGNOFF PASS binarizer-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
