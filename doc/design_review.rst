@@ -14,8 +14,7 @@ The plan was reviewed against the requirements before design work, by
 reviewers with no part in it, who worked concrete cases through it. Each
 finding below gives the failing case, its severity, the fix, and the test or
 run that covers it. Findings R11 to R13 were found while the specification
-was written, and R14 onwards in a second reading of the plan against the base
-revision. A test marked "to come" does not exist yet.
+was written, and R14 onwards in a second reading of the plan.
 
 2. Findings
 ===========
@@ -31,16 +30,17 @@ R1    A middle group of all ones gives 25 context-coded    high     Beats are an
       bins/s); all twos take 14 beats                               the least count; the workload follows the       (all ones, all twos, escapes)
                                                                     two-per-beat rule
 R2    A 56% figure cannot hold on a routed database;       high     Both 51% and 56% are starting figures of the    Floorplan check on the frozen base netlist,
-      sign-off's utilisation counts macros (about 85%)              synthesized scan netlist over the core less     51.0% (route_first); final revision (to come)
-                                                                    the macros, measured by the project's script
+      sign-off's utilisation counts macros (about 85%)              synthesized scan netlist over the core less     51.0% (route_first); final revision 53.99%
+                                                                    the macros, measured by the project's script    at most 56% (signoff_final_pass)
 R3    The base's contexts fill about 39 snapshot words     medium   The context file holds its input during save    Bench run ``wavefront`` (row r+1's first states
       while the next CTU's bins already arrive                      and restore, and the merge cuts beats at a      against the model)
                                                                     save (specification 2.3 and 5)
 R4    Slice B starts mid-row; the next row restores        medium   Restore only with a valid snapshot; reset,      Bench run ``wavefront`` (slices at columns 0, 1,
       slice A's states; same at a tile's first row and              slice records and tile starts clear it; the     2 and mid-row, tiles); bench run ``reset``
       after reset                                                   same slice and tile rule for the line store
-R5    The level unit updates a Rice counter in CTU 3       medium   The level unit copies its counters when it      Final revision wavefront case (to come)
-      before the context file saves after CTU 2                     ends the last group of a ``wpp_save`` CTU
+R5    The level unit updates a Rice counter in CTU 3       medium   Save, restore and clear markers reach the level Final revision's wavefront case (a skipped
+      before the context file saves after CTU 2                     unit in the request queue in bitstream order    ``wpp_save`` CTU, statistics moved between a
+                                                                    (specification 10.4, R18)                       save and its restore)
 R6    With one configuration register, a queued slice      medium   A slice-start token in the bin stream           Bench run ``slices`` (dense CTU, three one-CTU
       takes the next slice's type and QP                            initializes the context file; residual          slices of other type and QP, coder stalled,
                                                                     requests carry their tool enables               sign hiding toggled)
@@ -50,8 +50,8 @@ R8    One record per PU and transform block overflows      medium   Intra modes 
       512 words (577 records)                                       records a CU, chroma in the luma TU record;     CTUs at a slice and a tile start)
                                                                     worst case 453 (interface 3.8)                  (453 records)
 R9    Static drop has no margin at the record store        medium   Bumps modelled as strap points under each       Sign-off drop check on the first routed base
-                                                                    16 um pad, 50 um apart; straps widened over     (to come)
-                                                                    the record store
+                                                                    16 um pad, 50 um apart; straps widened over     (1.65% base, 1.64% final, signoff_base_pass
+                                                                    the record store                                and signoff_final_pass)
 R10   The north band's channels are about 7 um wide        medium   Most logic in the south band; 256-bit buses     Congestion map of the first global route,
                                                                     over the macros on M5 to M7                     read in run route_first
 R11   The intra scan order depends on the intra            medium   The TU record carries scanIdx for luma and      Bench runs ``random`` and ``worst_records``

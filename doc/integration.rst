@@ -104,9 +104,11 @@ and each M9 strap its height.
 
 The block's static drop is computed at sign-off with the chip's bumps as
 sources directly on its M9 straps (section 5 of ``doc/floorplan.rst``). The
-figure of record is that of the second whole sign-off
-(``runs/signoff_second.rst``, row ``signoff_second`` of ``runs/runs.csv``),
-11.2 mV (1.60%) on VDD, the worse rail, at TT with the workload's activity. The drop of the top's
+figure of record for the base revision is that of the signed-off run
+(``runs/signoff_base_pass.rst``, row ``signoff_base_pass`` of
+``runs/runs.csv``), 11.5 mV (1.65%) on the worse rail, at TT with the
+workload's activity; the final revision's is in its own run record
+(``runs/signoff_final_pass.rst``). The drop of the top's
 grid from the bumps to these straps adds to the block's own, so the
 specification's limit of 3% a rail is shared between the two levels, and
 the top has at most the difference left for its own share.
