@@ -28,10 +28,11 @@ module bin_merge
   // Sizes
   // ==========================================================================
 
-  // The former may need 17 bins before it can close a beat, and the queue
-  // must then still take a whole chunk. A ring of three chunk widths holds
-  // that, and lets slots s, s + 16 and s + 32 share one rotator.
-  localparam int SLOTS             = 48;
+  // A chunk is taken while the ring holds at most 63 bins. The reserve that
+  // a 4x4 block's context-coded bins build up then lasts through the block's
+  // bypass tail and the cycle of CU syntax before the next block. Slots s,
+  // s + 16, s + 32, s + 48 and s + 64 share one rotator.
+  localparam int SLOTS             = 80;
   localparam int POINTER_BITS      = $clog2(SLOTS);
   localparam int TABLE_SLOTS       = 1 << POINTER_BITS;
   localparam int WINDOW            = BEAT_CTX + BEAT_BYPASS;
@@ -60,6 +61,12 @@ module bin_merge
   logic                                    in_valid;
   logic                                    in_accept;
   logic                                    in_bins;
+  logic                                    end_skip;
+  logic                                    place_skip;
+  logic                                    cu_turn;
+  logic                                    residual_turn;
+  logic                                    cu_taken;
+  logic                                    residual_taken;
 
   bin_t [CHUNK_BINS-1:0]                   rotated [ROTATE_BITS+1];
   logic [SLOTS-1:0]                        write_mask [POINTER_BITS+1];
@@ -128,7 +135,7 @@ module bin_merge
   // ==========================================================================
 
   // Pointers run from 0 to SLOTS-1. A chunk is written only into a ring that
-  // holds at most 31 bins, so equal pointers always mean an empty ring.
+  // holds at most 63 bins, so equal pointers always mean an empty ring.
   function automatic logic [POINTER_BITS-1:0] ring_add(
     input logic [POINTER_BITS-1:0] pointer,
     input logic [POINTER_BITS-1:0] step
@@ -154,33 +161,47 @@ module bin_merge
   assign occupied = ring_distance(write_pointer, (pick_valid && skid_valid) ? pick_start : read_pointer);
   assign space_ok = occupied <= POINTER_BITS'(MOST_BEFORE_WRITE);
 
-  assign cu_chunk_ready       = ~residual_mode & ~token_pending & space_ok;
-  assign cu_chunk_held        = residual_mode | token_pending;  // ready low, known from registers
-  assign residual_chunk_ready = residual_mode & space_ok;
+  // The end-of-block and placeholder chunks carry no bins. Each is taken in
+  // the same cycle as the other stream's next chunk, which then uses the
+  // write port, so that a block boundary costs no cycle of its own. Both
+  // skips start from registers, so the readies stay out of the producers'
+  // chunk logic.
+  assign end_skip      = residual_mode & residual_chunk_valid & (residual_chunk.kind == CHUNK_END_BLOCK);
+  assign place_skip    = ~residual_mode & ~token_pending & cu_chunk_valid & (cu_chunk.kind == CHUNK_PLACEHOLDER);
+  assign cu_turn       = ~token_pending & (~residual_mode | end_skip);
+  assign residual_turn = residual_mode ? ~end_skip : place_skip;
 
-  assign in_chunk  = residual_mode ? residual_chunk : cu_chunk;
-  assign in_valid  = residual_mode ? residual_chunk_valid : (cu_chunk_valid & ~token_pending);
+  assign cu_chunk_ready       = cu_turn & space_ok;
+  assign cu_chunk_held        = ~cu_turn;
+  assign residual_chunk_ready = (residual_mode | place_skip) & space_ok;
+
+  assign cu_taken       = cu_chunk_valid & cu_chunk_ready;
+  assign residual_taken = residual_chunk_valid & residual_chunk_ready;
+
+  assign in_chunk  = residual_turn ? residual_chunk : cu_chunk;
+  assign in_valid  = residual_turn ? residual_chunk_valid : (cu_chunk_valid & ~token_pending);
   assign in_accept = in_valid & space_ok;
   assign in_bins   = in_accept && (in_chunk.kind == CHUNK_BINS_KIND);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       residual_mode <= 1'b0;
-    end else if (in_accept) begin
-      if (!residual_mode && in_chunk.kind == CHUNK_PLACEHOLDER)
-        residual_mode <= 1'b1;
-      else if (residual_mode && in_chunk.kind == CHUNK_END_BLOCK)
-        residual_mode <= 1'b0;
-    end
+    else if (cu_taken && cu_chunk.kind == CHUNK_PLACEHOLDER)
+      residual_mode <= 1'b1;
+    else if (residual_taken && residual_chunk.kind == CHUNK_END_BLOCK)
+      residual_mode <= 1'b0;
   end
 
   // Chunk kinds and counts of each stream
   always_ff @(posedge clk) begin
-    if (!rst && in_accept) begin
+    if (!rst && in_accept)
       assert (in_chunk.kind != CHUNK_BINS_KIND || (in_chunk.count >= 5'd1 && in_chunk.count <= 5'(CHUNK_BINS)));
-      assert (!residual_mode || in_chunk.kind inside {CHUNK_BINS_KIND, CHUNK_END_BLOCK});
-      assert (residual_mode || in_chunk.kind != CHUNK_END_BLOCK);
-    end
+    if (!rst && residual_taken)
+      assert (residual_chunk.kind inside {CHUNK_BINS_KIND, CHUNK_END_BLOCK});
+    if (!rst && residual_taken && place_skip)
+      assert (residual_chunk.kind == CHUNK_BINS_KIND);
+    if (!rst && cu_taken)
+      assert (cu_chunk.kind != CHUNK_END_BLOCK);
   end
 
   // ==========================================================================
@@ -192,22 +213,22 @@ module bin_merge
   always_ff @(posedge clk) begin
     if (rst)
       token_pending <= 1'b0;
-    else if (in_accept && !residual_mode && in_chunk.kind inside {CHUNK_INIT, CHUNK_SAVE, CHUNK_RESTORE})
+    else if (cu_taken && cu_chunk.kind inside {CHUNK_INIT, CHUNK_SAVE, CHUNK_RESTORE})
       token_pending <= 1'b1;
     else if (advance && emit_token)
       token_pending <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (in_accept && !residual_mode && in_chunk.kind inside {CHUNK_INIT, CHUNK_SAVE, CHUNK_RESTORE}) begin
-      case (in_chunk.kind)
+    if (cu_taken && cu_chunk.kind inside {CHUNK_INIT, CHUNK_SAVE, CHUNK_RESTORE}) begin
+      case (cu_chunk.kind)
         CHUNK_SAVE:    token_kind <= BEAT_SAVE;
         CHUNK_RESTORE: token_kind <= BEAT_RESTORE;
         default:       token_kind <= BEAT_INIT;
       endcase
-      token_init_type <= in_chunk.init_type;
-      token_qp        <= in_chunk.qp;
-      token_rice      <= in_chunk.rice_adaptation;
+      token_init_type <= cu_chunk.init_type;
+      token_qp        <= cu_chunk.qp;
+      token_rice      <= cu_chunk.rice_adaptation;
     end
   end
 
@@ -215,9 +236,8 @@ module bin_merge
   // Queue write
   // ==========================================================================
 
-  // Bin k of the chunk goes to slot write_pointer + k. Slots s, s + 16 and
-  // s + 32 take the same rotated bin, and the write mask picks the one in
-  // range.
+  // Bin k of the chunk goes to slot write_pointer + k. Slots 16 apart take
+  // the same rotated bin, and the write mask picks the one in range.
   always_comb begin
     rotated[0] = in_chunk.bin;
     for (int stage = 0; stage < ROTATE_BITS; stage++) begin
@@ -244,7 +264,7 @@ module bin_merge
   end
 
   // A clock gate a slot takes the place of the hold multiplexers, since a
-  // chunk writes at most 16 of the 48 slots.
+  // chunk writes at most 16 of the 80 slots.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic slot_clk;
     bin_t stored;

@@ -1374,40 +1374,145 @@ module cu_sequencer
   // Chunk output FIFO
   // ==========================================================================
 
-  // Two entries with the head always in chunk_head, so that the merge sees
-  // register outputs and the walk waits only on the registered fill level.
+  // The head is always in chunk_head, so that the merge sees register
+  // outputs. Behind it wait up to MIDDLE_CHUNKS chunks and the tail. While
+  // the merge codes a residual block, the walk runs on through the next
+  // CU's syntax and reaches its first residual request early enough to
+  // cover the latency of the residual path.
+  localparam int MIDDLE_CHUNKS = 4;
+  localparam int MIDDLE_BITS   = $clog2(MIDDLE_CHUNKS);
+
   head_chunk_t            chunk_head;
-  stored_chunk_t          chunk_tail;
-  logic [1:0]             chunk_count;
+  head_chunk_t            chunk_tail;
+  head_chunk_t            chunk_middle [MIDDLE_CHUNKS];
+  head_chunk_t            chunk_wide;
+  logic                   head_valid;
+  logic                   tail_valid;
+  logic [MIDDLE_BITS:0]   middle_count;
+  logic [MIDDLE_BITS-1:0] middle_read;
+  logic [MIDDLE_BITS-1:0] middle_write;
   logic                   chunk_pop;
   logic                   chunk_enter;
+  logic                   head_free;
+  logic                   head_fold;
+  logic                   tail_fold;
+  logic                   middle_to_head;
+  logic                   tail_to_head;
+  logic                   enter_to_head;
+  logic                   enter_to_tail;
+  logic                   tail_to_middle;
   logic                   head_load;
   logic                   tail_load;
   logic                   head_clk;
   logic                   tail_clk;
-  logic                   fold;
-  logic                   fold_fits;
-  logic [5:0]             fold_total;
-  logic [5:0]             fold_ctx_end;
-  logic [CHUNK_BINS-1:0]  fold_value;
-  logic [HEAD_CTX-1:0]    fold_coded;
-  cu_ctx_t [HEAD_CTX-1:0] fold_index [4];
-  head_chunk_t            head_folded;
 
-  assign chunk_space = chunk_count != 2'd2;
-  assign chunk_pop   = cu_chunk_valid & cu_chunk_ready;
-  assign chunk_enter = chunk_push & ~fold;
-  assign head_load   = (chunk_enter & ((chunk_count == 2'd0) | (chunk_count == 2'd1 & chunk_pop)))
-                     | (chunk_pop & (chunk_count == 2'd2))
-                     | fold;
-  assign tail_load   = chunk_enter & (chunk_count == 2'd1) & ~chunk_pop;
+  // ==========================================================================
+  // Folding
+  // ==========================================================================
+
+  // An element of bins is appended to a waiting chunk where it fits, so that
+  // the merge takes a CU's syntax in few chunks. Elements fold into a lone
+  // head only while the merge holds it, and into the tail only while the
+  // tail cannot move into the head. Both conditions come from registers,
+  // which keeps the merge's ready out of the chunk selects. Terminate bins
+  // stay in bins 0 and 1, so a terminate element never folds.
+  function automatic logic fold_fits(input head_chunk_t target, input element_t element, input logic [5:0] element_bins);
+    logic [5:0] total;
+    logic [5:0] ctx_end;
+    total   = {1'b0, target.count} + element_bins;
+    ctx_end = {1'b0, target.count} + {3'd0, element.ctx_count};
+    return (target.kind == CHUNK_BINS_KIND)
+         & (element.kind == CHUNK_BINS_KIND)
+         & ~element.terminate
+         & (element_bins <= 6'd16)
+         & (total <= 6'd16)
+         & ((element.ctx_count == 3'd0) | (ctx_end <= 6'(HEAD_CTX)));
+  endfunction
+
+  // Context bits above a chunk's count are zero, so they merge by OR.
+  function automatic head_chunk_t fold_chunk(input head_chunk_t target, input stored_chunk_t addition);
+    head_chunk_t            result;
+    logic [CHUNK_BINS-1:0]  value;
+    logic [HEAD_CTX-1:0]    coded;
+    cu_ctx_t [HEAD_CTX-1:0] index [4];
+
+    value = addition.value << target.count;
+    coded = HEAD_CTX'(addition.context_coded) << target.count;
+
+    index[0] = '0;
+    for (int i = 0; i < ELEMENT_CTX; i++)
+      index[0][i] = addition.context_index[i];
+    for (int stage = 0; stage < 3; stage++) begin
+      for (int i = 0; i < HEAD_CTX; i++) begin
+        if (!target.count[stage])
+          index[stage+1][i] = index[stage][i];
+        else if (i >= (1 << stage))
+          index[stage+1][i] = index[stage][i - (1 << stage)];
+        else
+          index[stage+1][i] = '0;
+      end
+    end
+
+    result               = target;
+    result.count         = target.count + addition.count;
+    result.context_coded = target.context_coded | coded;
+    for (int i = 0; i < HEAD_CTX; i++)
+      result.context_index[i] = target.context_index[i] | index[3][i];
+    for (int i = 0; i < CHUNK_BINS; i++)
+      if (5'(i) >= target.count)
+        result.value[i] = value[i];
+    return result;
+  endfunction
+
+  assign head_fold = chunk_push & head_valid & ~tail_valid & cu_chunk_held & fold_fits(chunk_head, element_q, element_total);
+  assign tail_fold = chunk_push & tail_valid & ((middle_count != '0) | cu_chunk_held) & fold_fits(chunk_tail, element_q, element_total);
+
+  // ==========================================================================
+  // Entry moves
+  // ==========================================================================
+
+  assign chunk_space = ~tail_valid | (middle_count != (MIDDLE_BITS+1)'(MIDDLE_CHUNKS));
+  assign chunk_pop   = head_valid & cu_chunk_ready;
+  assign chunk_enter = chunk_push & ~head_fold & ~tail_fold;
+  assign chunk_wide  = widen(chunk_next);
+
+  assign head_free      = ~head_valid | chunk_pop;
+  assign middle_to_head = head_free & (middle_count != '0);
+  assign tail_to_head   = head_free & (middle_count == '0) & tail_valid;
+  assign enter_to_head  = chunk_enter & head_free & (middle_count == '0) & ~tail_valid;
+  assign enter_to_tail  = chunk_enter & ~enter_to_head;
+  assign tail_to_middle = enter_to_tail & tail_valid & ~tail_to_head;
+
+  assign head_load = head_fold | middle_to_head | tail_to_head | enter_to_head;
+  assign tail_load = tail_fold | enter_to_tail;
 
   always_ff @(posedge clk) begin
-    if (rst)
-      chunk_count <= '0;
-    else
-      chunk_count <= chunk_count + {1'b0, chunk_enter} - {1'b0, chunk_pop};
+    if (rst) begin
+      head_valid   <= 1'b0;
+      tail_valid   <= 1'b0;
+      middle_count <= '0;
+      middle_read  <= '0;
+      middle_write <= '0;
+    end else begin
+      if (head_load)
+        head_valid <= 1'b1;
+      else if (chunk_pop)
+        head_valid <= 1'b0;
+      if (tail_load)
+        tail_valid <= 1'b1;
+      else if (tail_to_head)
+        tail_valid <= 1'b0;
+      middle_count <= middle_count + {{MIDDLE_BITS{1'b0}}, tail_to_middle} - {{MIDDLE_BITS{1'b0}}, middle_to_head};
+      if (middle_to_head)
+        middle_read <= middle_read + 1'b1;
+      if (tail_to_middle)
+        middle_write <= middle_write + 1'b1;
+    end
   end
+
+  // ==========================================================================
+  // Entry registers
+  // ==========================================================================
 
   clock_gate u_head_gate (
     .clk       (clk),
@@ -1424,66 +1529,41 @@ module cu_sequencer
   );
 
   always_ff @(posedge head_clk) begin
-    if (fold)
-      chunk_head <= head_folded;
+    if (head_fold)
+      chunk_head <= fold_chunk(chunk_head, chunk_next);
+    else if (middle_to_head)
+      chunk_head <= chunk_middle[middle_read];
+    else if (tail_to_head)
+      chunk_head <= chunk_tail;
     else
-      chunk_head <= widen((chunk_count == 2'd2) ? chunk_tail : chunk_next);
+      chunk_head <= chunk_wide;
   end
 
   always_ff @(posedge tail_clk) begin
-    chunk_tail <= chunk_next;
+    if (tail_fold)
+      chunk_tail <= fold_chunk(chunk_tail, chunk_next);
+    else
+      chunk_tail <= chunk_wide;
   end
 
-  // ==========================================================================
-  // Folding into the head
-  // ==========================================================================
+  for (genvar entry = 0; entry < MIDDLE_CHUNKS; entry++) begin : g_middle
+    logic middle_clk;
 
-  // While the merge codes a residual block it takes no CU chunk. An element
-  // of bins is then appended to a lone head where it fits, so that the walk
-  // reaches the next CTU's first residual request in time and the merge takes
-  // the CU syntax of a CTU boundary in two chunks. The hold comes from merge
-  // registers, which keeps the merge's ready out of the head's input select.
-  assign fold_total   = {1'b0, chunk_head.count} + element_total;
-  assign fold_ctx_end = {1'b0, chunk_head.count} + {3'd0, element_q.ctx_count};
+    clock_gate u_middle_gate (
+      .clk       (clk),
+      .enable    (tail_to_middle && middle_write == MIDDLE_BITS'(entry)),
+      .scan_en   (scan_en),
+      .gated_clk (middle_clk)
+    );
 
-  // Terminate bins stay in bins 0 and 1, so a terminate element never folds.
-  assign fold_fits = (chunk_head.kind == CHUNK_BINS_KIND)
-                   & (element_q.kind == CHUNK_BINS_KIND)
-                   & ~element_q.terminate
-                   & ~element_split
-                   & (fold_total <= 6'd16)
-                   & ((element_q.ctx_count == 3'd0) | (fold_ctx_end <= 6'(HEAD_CTX)));
-
-  assign fold = chunk_push & fold_fits & (chunk_count == 2'd1) & cu_chunk_held;
-
-  always_comb begin
-    fold_value = chunk_next.value << chunk_head.count;
-
-    fold_index[0] = '0;
-    for (int i = 0; i < ELEMENT_CTX; i++)
-      fold_index[0][i] = chunk_next.context_index[i];
-    for (int stage = 0; stage < 3; stage++) begin
-      for (int i = 0; i < HEAD_CTX; i++) begin
-        if (!chunk_head.count[stage])
-          fold_index[stage+1][i] = fold_index[stage][i];
-        else if (i >= (1 << stage))
-          fold_index[stage+1][i] = fold_index[stage][i - (1 << stage)];
-        else
-          fold_index[stage+1][i] = '0;
-      end
+    always_ff @(posedge middle_clk) begin
+      chunk_middle[entry] <= chunk_tail;
     end
-    fold_coded = HEAD_CTX'(chunk_next.context_coded) << chunk_head.count;
-
-    // Context bits above a chunk's count are zero, so they merge by OR.
-    head_folded               = chunk_head;
-    head_folded.count         = 5'(fold_total);
-    head_folded.context_coded = chunk_head.context_coded | fold_coded;
-    for (int i = 0; i < HEAD_CTX; i++)
-      head_folded.context_index[i] = chunk_head.context_index[i] | fold_index[3][i];
-    for (int i = 0; i < CHUNK_BINS; i++)
-      if (5'(i) >= chunk_head.count)
-        head_folded.value[i] = fold_value[i];
   end
+
+  // ==========================================================================
+  // Chunk port
+  // ==========================================================================
 
   always_comb begin
     cu_chunk           = '0;
@@ -1501,13 +1581,16 @@ module cu_sequencer
       cu_chunk.bin[i].terminate = chunk_head.terminate[i];
   end
 
-  assign cu_chunk_valid = chunk_count != 2'd0;
+  assign cu_chunk_valid = head_valid;
 
   // invariants
   element_fits: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !element_load || (({3'd0, element.ctx_count} + element.bypass_count <= 6'd32) && (element.ctx_count <= 3'd5)));
   fold_unread: assert property (@(posedge clk) disable iff (rst !== 1'b0) cu_chunk_held |-> !cu_chunk_ready);
-  chunk_fifo_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0) chunk_count <= 2'd2);
+  chunk_fifo_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    middle_count <= (MIDDLE_BITS+1)'(MIDDLE_CHUNKS));
+  chunk_fifo_ordered: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (!tail_valid || head_valid) && (middle_count == '0 || tail_valid));
 
   // ==========================================================================
   // Residual request register
