@@ -28,11 +28,11 @@ module bin_merge
   // Sizes
   // ==========================================================================
 
-  // A chunk is taken while the ring holds at most 63 bins. The reserve that
+  // A chunk is taken while the ring holds at most 79 bins. The reserve that
   // a 4x4 block's context-coded bins build up then lasts through the block's
-  // bypass tail and the cycle of CU syntax before the next block. Slots s,
-  // s + 16, s + 32, s + 48 and s + 64 share one rotator.
-  localparam int SLOTS             = 80;
+  // bypass tail and the CU syntax before the next block. Slots 16 apart
+  // share one rotator.
+  localparam int SLOTS             = 96;
   localparam int POINTER_BITS      = $clog2(SLOTS);
   localparam int TABLE_SLOTS       = 1 << POINTER_BITS;
   localparam int WINDOW            = BEAT_CTX + BEAT_BYPASS;
@@ -135,7 +135,7 @@ module bin_merge
   // ==========================================================================
 
   // Pointers run from 0 to SLOTS-1. A chunk is written only into a ring that
-  // holds at most 63 bins, so equal pointers always mean an empty ring.
+  // holds at most 79 bins, so equal pointers always mean an empty ring.
   function automatic logic [POINTER_BITS-1:0] ring_add(
     input logic [POINTER_BITS-1:0] pointer,
     input logic [POINTER_BITS-1:0] step
@@ -264,7 +264,7 @@ module bin_merge
   end
 
   // A clock gate a slot takes the place of the hold multiplexers, since a
-  // chunk writes at most 16 of the 80 slots.
+  // chunk writes at most 16 of the 96 slots.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic slot_clk;
     bin_t stored;
