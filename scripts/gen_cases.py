@@ -7,6 +7,7 @@
 import itertools
 import random
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -419,6 +420,75 @@ def case_workload():
         flips ^= odd
     else:
         raise RuntimeError("workload runs could not be made even")
+    return writer.streams
+
+
+# ============================================================================
+# Workload, second phase: 4x4 blocks
+# ============================================================================
+
+def small_level(rng):
+    """A level of a dense 4x4 block: mostly small, now and then up to 200."""
+    roll = rng.random()
+    if roll < 0.2:
+        return 0
+    if roll < 0.55:
+        return random_sign(rng, 1)
+    if roll < 0.75:
+        return random_sign(rng, 2)
+    if roll < 0.93:
+        return random_sign(rng, rng.randint(3, 10))
+    return random_sign(rng, rng.randint(11, 200))
+
+
+def small_block(rng):
+    block = [[small_level(rng) for _ in range(4)] for _ in range(4)]
+    block[rng.randrange(4)][rng.randrange(4)] = random_sign(rng, rng.randint(1, 3))
+    return block
+
+
+class SmallBlockPlanner:
+    """CTUs of 64 CUs of 8x8, each coding four luma and two chroma 4x4 blocks.
+
+    In an I slice the CUs are intra NxN, in a P slice they have two PUs and
+    their transform trees split by inference. Each block draws its transform
+    skip flag."""
+
+    def __init__(self, rng):
+        self.rng = rng
+
+    def __call__(self, context):
+        rng = self.rng
+        intra = context.config.slice_type == rec.SLICE_I
+        cus = []
+        for index in range(64):
+            x = sum(((index >> (2 * bit)) & 1) << bit for bit in range(3)) * 8
+            y = sum(((index >> (2 * bit + 1)) & 1) << bit for bit in range(3)) * 8
+            leaves = [TreeNode(2, luma=small_block(rng), transform_skip=(rng.getrandbits(1), 0, 0)) for _ in range(4)]
+            tree = TreeNode(3, children=leaves, chroma=(small_block(rng), small_block(rng)),
+                            transform_skip=(0, rng.getrandbits(1), rng.getrandbits(1)))
+            if intra:
+                cu = CuPlan(x, y, 3, "intra", part_mode=rec.PART_NxN, luma_modes=[rng.randrange(35) for _ in range(4)],
+                            chroma_mode=rng.randrange(5), tree=tree)
+            else:
+                pus = [PuPlan(merge_flag=0, mvd_l0=(rng.randint(-9, 9), rng.randint(-9, 9))) for _ in range(2)]
+                cu = CuPlan(x, y, 3, "inter", part_mode=rng.choice((rec.PART_2NxN, rec.PART_Nx2N)), pus=pus, tree=tree)
+            cus.append(cu)
+        return CtuPlan(cus)
+
+
+SMALL_CONFIG = SliceConfig(slice_type=rec.SLICE_I, slice_qp=22, sign_data_hiding=1, transform_skip_enabled=1,
+                           entropy_sync=1, max_depth_inter=0, max_depth_intra=0)
+SMALL_SEED = 23
+
+
+def case_workload_small():
+    """An intra and an inter picture of four CTUs in two rows, each one slice."""
+    writer = StreamWriter()
+    planner = SmallBlockPlanner(random.Random(SMALL_SEED))
+    picture = Picture(128, 128)
+    writer.picture(picture, [SliceSpec(0, SMALL_CONFIG)], planner)
+    writer.picture(picture, [SliceSpec(0, replace(SMALL_CONFIG, slice_type=rec.SLICE_P))], planner)
     return writer.streams
 
 
@@ -929,20 +999,61 @@ CASE_BUILDERS = {
 
 
 # ============================================================================
+# Cases of two phases
+# ============================================================================
+
+# The workload plays the dense 32x32 stream and then a stream of 4x4 blocks
+# in one run, and the bench holds each phase to its own least beats and holds.
+PHASES = {
+    "workload": (case_workload, case_workload_small),
+}
+
+
+def joined_phases(builders, revision):
+    """Streams of a case of two phases, and the result of each phase run alone."""
+    parts = [build() for build in builders]
+    streams = model.Streams()
+    for part in parts:
+        streams.records += part.records
+        streams.coefficients += part.coefficients
+    return streams, parts, [model.run(part, revision) for part in parts]
+
+
+def check_phases(name, result, phases):
+    """The phases of the joined run give the beats of each phase run alone."""
+    first, later = phases
+    if result.beats != first.beats + later.beats:
+        raise RuntimeError(f"{name}: the joined run's beats differ from those of its phases")
+    if result.min_beats != first.min_beats + later.min_beats:
+        raise RuntimeError(f"{name}: the joined run's least beats differ from the sum of its phases")
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
 def main(names):
     for name in names or CASE_BUILDERS:
-        streams = CASE_BUILDERS[name]()
+        phases = None
+        if name in PHASES:
+            streams, parts, phases = joined_phases(PHASES[name], "base")
+        else:
+            streams = CASE_BUILDERS[name]()
         result = model.run(streams)
-        model.write_case(CASES / name, streams, result)
+        if phases:
+            check_phases(name, result, phases)
+        model.write_case(CASES / name, streams, result, phases)
         print(f"{name:14s} ctus {result.ctus:3d}  records {len(streams.records):5d}  "
               f"beats {len(result.beats):6d}  least {result.min_beats:6d}  context bins {result.context_bins:6d}")
         if len(result.beats) != result.min_beats:
             raise RuntimeError(f"{name}: greedy beats differ from the least count")
         if name == "workload":
             print(f"{'':14s} longest run of beats with two context-coded bins: {longest_full_run(result.beats)}")
+            print(f"{'':14s} holds {result.holds}, {result.hold_cycles} cycles allowed for them")
+        if phases:
+            for number, phase in enumerate(phases, 1):
+                print(f"{'':14s} phase {number}: ctus {phase.ctus:3d}  beats {len(phase.beats):6d}  "
+                      f"least {phase.min_beats:6d}  holds {phase.holds}, {phase.hold_cycles} cycles allowed for them")
         if name == "levels":
             for kind in ("ones", "twos", "max", "extreme"):
                 context, bypass, alone, repeated = group_counts(levels_group(kind))

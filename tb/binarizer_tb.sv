@@ -719,33 +719,26 @@ module binarizer_tb;
   endtask
 
   // A beat every cycle from the first to the last, but for the context
-  // file's holds between them.
-  task automatic sustained_check(input string label, input int least, input int holds);
+  // file's holds between them. The second phase also gives the times of its
+  // first and last beats, between which the final revision's power is taken.
+  task automatic sustained_check(input string label, input int phase, input int least, input int holds);
     int span;
     int allowed;
-    span    = phase_last[0] - phase_first[0] + 1;
+    span    = phase_last[phase] - phase_first[phase] + 1;
     allowed = least + holds;
-    $display("%s: first beat at cycle %0d, last at cycle %0d, %0d cycles; least beats %0d, holds of at most %0d cycles, %0d cycles allowed",
-             label, phase_first[0], phase_last[0], span, least, holds, allowed);
+    if (phase == 1)
+      $display("%s: first beat at cycle %0d (%0.3f ns), last at cycle %0d (%0.3f ns), %0d cycles; least beats %0d, holds of at most %0d cycles, %0d cycles allowed",
+               label, phase_first[phase], phase_first_ns[phase], phase_last[phase], phase_last_ns[phase], span, least, holds, allowed);
+    else
+      $display("%s: first beat at cycle %0d, last at cycle %0d, %0d cycles; least beats %0d, holds of at most %0d cycles, %0d cycles allowed",
+               label, phase_first[phase], phase_last[phase], span, least, holds, allowed);
     if (span > allowed)
       fail($sformatf("%s took %0d cycles from its first beat to its last, %0d more than the least beats and holds allow",
                      label, span, span - allowed));
-  endtask
-
-  // The second phase is measured against the same bound but not held to it,
-  // because the RTL loses cycles at the start of every 4x4 block.
-  task automatic later_phase_figures(input int least, input int holds);
-    int span;
-    int allowed;
-    span    = phase_last[1] - phase_first[1] + 1;
-    allowed = least + holds;
-    $display("workload phase 2: first beat at cycle %0d (%0.3f ns), last at cycle %0d (%0.3f ns), %0d cycles; least beats %0d, holds of at most %0d cycles, %0d cycles allowed, %0d cycles over",
-             phase_first[1], phase_first_ns[1], phase_last[1], phase_last_ns[1], span, least, holds, allowed,
-             span > allowed ? span - allowed : 0);
-    if (span > allowed)
-      $display("workload phase 2: sustained-rate bound waived, since the RTL loses cycles at the start of each 4x4 block (open item)");
-    $display("FIGURE rext_from_ns %0.3f", phase_first_ns[1]);
-    $display("FIGURE rext_to_ns %0.3f", phase_last_ns[1]);
+    if (phase == 1) begin
+      $display("FIGURE phase2_from_ns %0.3f", phase_first_ns[phase]);
+      $display("FIGURE phase2_to_ns %0.3f", phase_last_ns[phase]);
+    end
   endtask
 
   initial begin : main
@@ -810,8 +803,8 @@ module binarizer_tb;
       $display("workload: %0d beats, least %0d, best %0d context-coded bins in %0d cycles",
                beat_next - cases[0].beat_first, cases[0].least_beats, window_best, WINDOW_CYCLES);
       $display("FIGURE ctx_mbins_per_s %0.1f", window_best * 1000.0 / (WINDOW_CYCLES * period_ns));
-      sustained_check(first_name, cases[0].first_least, cases[0].first_holds);
-      if (two_phases) later_phase_figures(later_least, cases[0].later_holds);
+      sustained_check(first_name, 0, cases[0].first_least, cases[0].first_holds);
+      if (two_phases) sustained_check("workload phase 2", 1, later_least, cases[0].later_holds);
     end
     $display("%s: %0d context-coded bins, last beat at cycle %0d", test_name, ctx_bins_seen, last_beat_cycle);
     $display("FIGURE cycles %0d", last_beat_cycle);
