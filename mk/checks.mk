@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # checks.mk
-# Four-state reset, scan flush and threshold-mix checks
+# Reset, scan flush, threshold-mix and release floorplan checks
 # ----------------------------------------------------------------------------
 
 # Needs the flow's settings and directory variables, so it is included after
@@ -141,4 +141,55 @@ test-checks: $(SYNTH_NET) $(GLOBAL_DB) $(VT_MODEL_STAMP) $(RESET_BENCH) scripts/
 	  test -f $$case || { echo "no case $$case"; exit 1; }; name=$$(basename $$case); work=$(CHECKS_DIR)/cases/$$name; mkdir -p $$work; \
 	  $(VT_MIX) $$case > $$work/check.log 2>&1; status=$$?; \
 	  $(expect_failure); \
+	done
+
+# ============================================================================
+# Release floorplan
+# ============================================================================
+
+.PHONY: release-floorplan check-release-floorplan test-release-floorplan-check
+
+RELEASE                 := 1.0
+RELEASE_COMMIT          := 3b81103
+RELEASE_FLOORPLAN       := views/base/floorplan-$(RELEASE).txt
+RELEASE_FLOORPLAN_CASES := tests/cases/release_floorplan
+RELEASE_EXCERPT         := $(RELEASE_FLOORPLAN_CASES)/excerpt.def
+RELEASE_SOURCE           = --release $(RELEASE) --commit $(RELEASE_COMMIT) --revision base --source final/$(TOP).def
+RELEASE_FLOORPLAN_RUN    = $(PYTHON) scripts/release_floorplan.py
+
+# Writes the reference and the test excerpt from the release's routed base
+# DEF, given as RELEASE_DEF, which must match the release manifest.
+release-floorplan:
+	@test -n "$(RELEASE_DEF)" || { echo "give the routed base DEF of release $(RELEASE) as RELEASE_DEF"; false; }
+	sha256=$$(git show $(RELEASE_COMMIT):views/base/manifest.sha256 | awk '$$1 == "final/$(TOP).def" { print $$3 }'); \
+	$(RELEASE_FLOORPLAN_RUN) write --def $(RELEASE_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) $(RELEASE_SOURCE) \
+	  --expect-sha256 "$$sha256" --out $(RELEASE_FLOORPLAN) && \
+	$(RELEASE_FLOORPLAN_RUN) excerpt --def $(RELEASE_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) $(RELEASE_SOURCE) \
+	  --expect-sha256 "$$sha256" --out $(RELEASE_EXCERPT)
+
+check-release-floorplan: $(FINAL_DEF)
+	$(RELEASE_FLOORPLAN_RUN) check --def $(FINAL_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) --reference $(RELEASE_FLOORPLAN)
+
+# The excerpt is first held to a reference written from itself, which must
+# pass. Each case then spoils a copy of it, and the check must fail with the
+# fault that the case expects.
+RELEASE_CASES_DIR := $(CHECKS_DIR)/release_floorplan
+
+test-release-floorplan-check:
+	rm -rf $(RELEASE_CASES_DIR) && mkdir -p $(RELEASE_CASES_DIR)
+	$(RELEASE_FLOORPLAN_RUN) write --def $(RELEASE_EXCERPT) --lef $(CELL_LEFS) $(MACRO_LEFS) $(RELEASE_SOURCE) \
+	  --out $(RELEASE_CASES_DIR)/reference.txt
+	$(RELEASE_FLOORPLAN_RUN) check --def $(RELEASE_EXCERPT) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --reference $(RELEASE_CASES_DIR)/reference.txt
+	for case in $(RELEASE_FLOORPLAN_CASES)/*.sed; do \
+	  name=$$(basename $$case .sed); def=$(RELEASE_CASES_DIR)/$$name.def; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  test -n "$$expect" || { echo "$$name: the case names no fault"; exit 1; }; \
+	  sed -f $$case $(RELEASE_EXCERPT) > $$def; \
+	  if cmp -s $$def $(RELEASE_EXCERPT); then echo "$$name: the case changed nothing"; exit 1; fi; \
+	  if $(RELEASE_FLOORPLAN_RUN) check --def $$def --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	    --reference $(RELEASE_CASES_DIR)/reference.txt > $(RELEASE_CASES_DIR)/$$name.log 2>&1; then \
+	    echo "$$name: the check passed a spoilt input"; exit 1; fi; \
+	  grep -qF -- "$$expect" $(RELEASE_CASES_DIR)/$$name.log || { echo "$$name: no fault '$$expect'"; cat $(RELEASE_CASES_DIR)/$$name.log; exit 1; }; \
+	  echo "$$name: failed as expected"; \
 	done
