@@ -285,3 +285,24 @@ orientations, pin edges facing channels, bank rows, keep-outs, pin sides and
 order, chains and routing layers. ``make ci-floorplan`` runs it on the global
 placement, and ``make check-floorplan`` on the detailed placement, where the
 cells are held to the keep-outs too.
+
+``scripts/release_floorplan.py`` holds a routed layout to the floorplan of
+release 1.0, so that a new layout keeps the released outline, pins, macro
+placement and power grid. Its reference, ``views/base/floorplan-1.0.txt``, is
+written by ``make release-floorplan`` from the routed base DEF of release 1.0
+(commit 3b81103), which is given as ``RELEASE_DEF`` and refused unless its
+SHA-256 equals the one in that release's manifest. The reference lists the die
+area, the rows as a digest, every signal pin with its layer, shape, place and
+rank along its edge, every macro with its master, place and orientation, and
+every power stripe. The supply pins, followpin rails, fill shapes and vias of
+the grid are counted by net and layer, each group with its extent and a
+digest. ``make check-release-floorplan`` compares the revision's routed DEF
+with the reference, prints each difference and fails on any. Release 1.0's
+final layout has the same floorplan, so the check applies to both revisions.
+The check also prints the standard-cell utilization as the flow's stage
+reports define it, which is the cell area without taps, endcaps and fill over
+the core area less the macro footprints, with the core taken as the bounding
+box of the rows. ``make test-release-floorplan-check`` writes a reference from
+an excerpt of the release DEF in ``tests/cases/release_floorplan``, which must
+pass, and then fails the check on spoilt copies of the excerpt (a pin moved,
+two pins swapped, a macro moved, a stripe removed and the die widened).
