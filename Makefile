@@ -442,6 +442,7 @@ signoff: $(FINAL_GDS) check-power-sources $(SIGNOFF_START) views
 	  $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)-$(REVISION) || status=1; \
 	$(MAKE) checks checks-routed || status=1; \
 	$(MAKE) check-floorplan || status=1; \
+	$(if $(filter base,$(REVISION)),$(MAKE) check-release-floorplan || status=1;) \
 	$(if $(filter final,$(REVISION)),$(MAKE) check-frozen-floorplan || status=1;) \
 	$(MAKE) check-manifest || status=1; \
 	exit $$status

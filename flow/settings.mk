@@ -55,7 +55,9 @@ REMAINDER_LANES   ?=
 # ============================================================================
 
 UTILIZATION       := 0.51
-# The final revision's ceiling in the outline fixed at base RTL freeze
+# Both revisions' ceiling in the outline fixed at base RTL freeze, which was
+# sized for the base at 51 %
+UTILIZATION_MAX_base  := 0.56
 UTILIZATION_MAX_final := 0.56
 UTILIZATION_MAX   := $(UTILIZATION_MAX_$(REVISION))
 ASPECT            := 2.0

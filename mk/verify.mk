@@ -72,7 +72,8 @@ signoff-function-final:
 # CI
 # ============================================================================
 
-CI_STAGES := check-generated test-model test-model-final signoff-function signoff-function-final ci-layout checks test-checks
+CI_STAGES := check-generated test-model test-model-final signoff-function signoff-function-final ci-layout checks test-checks \
+             test-release-floorplan-check
 
 .PHONY: ci print-ci-stages
 

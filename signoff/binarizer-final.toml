@@ -68,5 +68,5 @@ needs   = ["build/base/floorplan/2_floorplan.def", "build/final/floorplan/2_floo
 # power and drop are taken over the second, whose first and last beats the
 # bench prints.
 [power]
-from_ns = "rext_from_ns"
-to_ns   = "rext_to_ns"
+from_ns = "phase2_from_ns"
+to_ns   = "phase2_to_ns"
