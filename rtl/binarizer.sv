@@ -6,7 +6,7 @@
 module binarizer
   import binarizer_pkg::*;
 #(
-  parameter int REMAINDER_LANES = 6
+  parameter int REMAINDER_LANES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
