@@ -1384,7 +1384,7 @@ module cu_sequencer
 
   head_chunk_t            chunk_head;
   head_chunk_t            chunk_tail;
-  head_chunk_t            chunk_middle [MIDDLE_CHUNKS];
+  head_chunk_t [MIDDLE_CHUNKS-1:0] chunk_middle;
   head_chunk_t            chunk_wide;
   logic                   head_valid;
   logic                   tail_valid;
