@@ -14,7 +14,10 @@ The plan was reviewed against the requirements before design work, by
 reviewers with no part in it, who worked concrete cases through it. Each
 finding below gives the failing case, its severity, the fix, and the test or
 run that covers it. Findings R11 to R13 were found while the specification
-was written, and R14 onwards in a second reading of the plan.
+was written, and R14 onwards in a second reading of the plan. R19 to R22
+are the hazards of the merge change of release 1.1, each answered by bench
+runs whose cycle counts come from a scratch copy of the testbench that reads
+the merge's handshakes (run ``throughput_release11``).
 
 2. Findings
 ===========
@@ -91,4 +94,20 @@ R18   Final revision, wavefronts on: the second CTU of a   high     The CU seque
       group is never made; the level unit also runs ahead           level unit clears, saves and restores the       of the markers (specification 10.4 and 11)
       of the context file and sees no slice or row start            statistics from its own register at them
                                                                     (specification 10.4)
+R19   Release 1.1: an end-of-block token taken in the      medium   The CU chunk taken with the token is written    Bench runs ``workload``, ``wavefront``,
+      same cycle as the CU stream's next chunk meets an             like any CU chunk: a token still waits until    ``reset`` (3 to 6 such cycles each, every beat
+      initialization, save or restore token, whose hold             every bin before it has left the queue, and     against the model); fault entries
+      must still come after the block's last bin                    stops the CU stream (specification 2.3)         ``shared_context_stale`` and
+                                                                                                                    ``snapshot_one_beat_late``
+R20   Release 1.1: the chunk taken with an end-of-block    medium   Terminate bins stay in bins 0 and 1 of a CU     Bench runs ``slices``, ``wavefront``,
+      token holds end_of_slice_segment_flag or                      chunk and never fold, and the merge ends a      ``random`` (2 to 15 such cycles each)
+      end_of_subset_one_bit, so the block's last beat               beat after a terminate bin of value 1, as
+      and the terminate bins share one write                        before
+R21   Release 1.1: the coder stalls while an end-of-block  medium   The skips depend only on the merge's and the    Bench runs ``slices`` and ``wavefront`` with
+      or placeholder token is taken, or the queue is full           producers' registers; a stalled output holds    ``coder_stall``, ``random`` and ``reset`` with
+      when one arrives                                              the queue, and a token waits with its chunk     ``stall`` (65 to 2,395 skips during a coder
+                                                                    for room                                        stall, 17 to 4,558 with a full queue)
+R22   Release 1.1: a reset comes while the merge is in a   medium   Reset clears the merge's mode, token and        Bench run ``reset`` (4 resets with the merge or
+      block, its queue holds bins or the CU sequencer's             pointers and the FIFO's counts; the streams     the FIFO busy, at two seeds)
+      middle chunks are full                                        restart at a CTU (interface 7)
 ===== ==================================================== ======== =============================================== ===============================================

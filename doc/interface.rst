@@ -353,14 +353,19 @@ used only when slot 0 is.
 The block gives at most one beat a cycle. Once its buffers are full, with
 the coder always ready and every CTU's groups and records written before the
 block reaches that CTU, it gives a beat in every cycle from its first beat to
-its last while its bins come from dense 32x32 residual blocks (the base
-workload), at CTU boundaries included, except while the context file holds
-for an initialization, save or restore. The holds are given below, where W is the number of snapshot words
+its last on the streams of the two workloads, except while the context file
+holds for an initialization, save or restore. These are dense 32x32 residual
+blocks, and 8x8 CUs, intra NxN or inter with two PUs, whose luma and chroma
+blocks are all 4x4, with or without the range-extension tools (specification
+sections 10.6 and 11), at CTU boundaries included. The holds are given
+below, where W is the number of snapshot words
 (39 in the base revision, 40 in the final). The context file walks one word
 a cycle, and the last word passes the pipeline stages of the table before
 the next beat is decoded. The final revision releases its input at the edge
 that writes the last word, one cycle sooner than the base, so it takes one
-cycle less than the bound.
+cycle less than the bound. In the workloads, the few cycles next to a hold
+in which the merge's queue empties before the token and fills again after it
+fall within the hold's bound.
 
 ============== =============== ==================================================
 Event          Cycles without  Stages after the last word in the base revision
@@ -373,29 +378,28 @@ Save           W + 4           macro write, release, decode, update
 ============== =============== ==================================================
 
 For such a stream the cycles from the first beat to the last are therefore
-at most the least beat count plus the holds between them. Other streams lose
-cycles in two places. The CU sequencer produces one syntax element a cycle,
-so a stretch of CU syntax whose elements carry fewer than two context-coded
-bins each can leave cycles without a beat. A stream of 4x4 blocks loses about
-three cycles at the start of each block, because the merge's queue runs
-empty while it takes the end-of-block chunk, the CU bins and the
-placeholder, and about one more cycle inside the block. The cycles without a
-beat that were measured in the range-extension phase of the final
-revision's workload (run ``throughput_final``), whose 2,328 residual blocks
-are nearly all of 4x4, are given below.
+at most the least beat count plus the holds between them. The merge takes an
+end-of-block or placeholder token in the same cycle as the other stream's
+next chunk, and its queue of 96 bins carries a 4x4 block's bypass tail and
+the CU syntax after it. The CU sequencer produces one syntax element a
+cycle, and its chunk FIFO lets the walk reach a CU's first residual request
+while the previous block is still coded. Other streams can still lose cycles
+where long stretches of CU syntax carry fewer than two context-coded bins an
+element, or where a run of residual blocks carries more bypass bins than the
+queue holds ahead of a block boundary. The workloads' phases take the
+cycles below (run ``throughput_release11``).
 
-================================== =========== ===================
-Place                              Cycles      Per residual block
-================================== =========== ===================
-First cycles of a residual block   7,091       3.0
-Later in a residual block          2,782       1.2
-CU syntax of the 8x8 CUs           2,437       -
-================================== =========== ===================
-
-That phase takes 67,586 cycles for 55,015 beats, 12,299 more than its least
-beats and holds, so the bound above is not applied to it (specification
-section 10.6). The base workload, of dense 32x32 blocks alone, loses no
-cycle beyond its holds.
+======================= ============ ============ ==========================
+Phase                   Beats        Cycles       Allowed (least beats and
+                                                  holds)
+======================= ============ ============ ==========================
+Dense 32x32, base       20,271       20,359       20,359
+4x4 blocks, base        58,112       58,378       58,378
+Dense 32x32, final      20,271       20,359       20,361
+4x4 blocks with the     55,015       55,281       55,287
+range-extension tools,
+final
+======================= ============ ============ ==========================
 
 Because a beat is never closed for lack of input, the last beat of a CTU
 that ends neither a slice nor a subset (up to two context-coded and sixteen

@@ -131,6 +131,25 @@ passes to the context file as a beat of its own kind. The merge never closes
 a beat for lack of input, so the beats do not depend on timing, and their
 number is the least for the bin sequence.
 
+The queue is a ring of 96 bins, and a chunk is taken while it holds at most
+79. The end-of-block token is taken in the same cycle as the CU stream's
+next chunk, and a placeholder in the same cycle as the residual stream's
+next chunk, which then uses the write port, so a block boundary costs no
+cycle of its own. Both decisions start from registers. The depth covers the
+bypass tail of a 4x4 block: its context-coded start fills the queue while
+beats take two bins a cycle, and the tail then drains up to sixteen bins a
+cycle while the level unit delivers at most sixteen, so the queue must enter
+the next block boundary with a few beats in reserve (run
+``throughput_release11``).
+
+The CU sequencer hands its chunks over through a FIFO of a head register,
+four middle entries and a tail. An element of bins is appended to the tail
+where it fits, while the tail cannot move into the head this cycle, and to a
+lone head while the merge holds it. The walk therefore runs through a CU's
+syntax while the merge still codes the previous block, and issues the CU's
+first residual request early enough to cover the 11 cycles that the request
+takes through the residual path.
+
 2.4 Context file
 ----------------
 
@@ -303,10 +322,10 @@ of at most 2% on the drop figure, besides the specification's limit of 3%.
 8. Sizing
 =========
 
-``REMAINDER_LANES`` was set from whole-block synthesis of the base RTL (commit
-b6404e3 with the flow's synthesis settings at the slow corner) to come nearest
-the planned 47,000 cells. Each lane adds about 1,300 cells. The values tried
-are given below.
+``REMAINDER_LANES`` was first set from whole-block synthesis of the base RTL
+(commit b6404e3 with the flow's synthesis settings at the slow corner) to
+come nearest the planned 47,000 cells. Each lane adds about 1,300 cells. The
+values tried are given below.
 
 =============== ========= ============== ===========
 REMAINDER_LANES Cells     Cell area um2  Flip-flops
@@ -316,8 +335,12 @@ REMAINDER_LANES Cells     Cell area um2  Flip-flops
 6               45,854    6,525          9,362
 =============== ========= ============== ===========
 
-The block uses 6 lanes, 2.4% under the planned count. The remaining shortfall
-is left as it is, because the design is not padded to reach a size.
+Releases up to 1.0 used 6 lanes. Release 1.1 uses 4, the planned value,
+because the deeper merge queue and the CU sequencer's chunk FIFO add about
+520 um2 of synthesized cell area, and both workloads take the same cycles at
+four lanes as at six in both revisions (run ``throughput_release11``). The
+base then synthesizes to 46,629 cells and 6,776 um2 (release 1.0: 45,893
+cells, 6,533 um2).
 
 9. Base RTL freeze
 ==================
@@ -348,6 +371,18 @@ Commit  Change and reason                                Record
         CTU boundary (the sustained-rate check of the
         workload failed by 26 cycles). Cells 45,893,
         starting utilization 51.3%.
+958a821 Release 1.1. The merge takes end-of-block and    runs/
+104fbc8 placeholder tokens together with the other       throughput_release11
+        stream's next chunk and has a queue of 96 bins,
+        and the CU sequencer's chunk FIFO gains four
+        middle entries and folds into its tail, so that
+        streams of 4x4 blocks keep a beat every cycle
+        (the final workload's second phase took 12,299
+        cycles more than its bound).
+269b9b0 Release 1.1. Four remainder lanes in place of    runs/
+        six, to keep the final revision's starting       throughput_release11
+        utilization at most 56%. Cells 46,629, starting
+        utilization 53.5%.
 ======= ================================================ =====================
 
 10. Final revision
@@ -463,12 +498,11 @@ in the level unit, which already spends several cycles on a dense group.
 -------------
 
 The final revision's workload is one run of two phases. The first phase is
-the base revision's workload, four dense CTUs in two rows with entropy
-sync, unchanged. The second phase follows it in the same run, with the coder
+the first phase of the base revision's workload, four dense CTUs in two rows
+with entropy sync. The second phase follows it in the same run, with the coder
 always ready, and is a range-extension stream, so that the power and
 activity figures of the final revision come from a stream with the four
-tools on. The first phase gives the final RTL the same sustained-rate check
-as the base RTL. The second phase holds an I picture and then a P picture of
+tools on. The second phase holds an I picture and then a P picture of
 128x128 samples with entropy sync, each of one slice at QP 4 with sign data
 hiding,
 transform skip and the four range-extension flags set. Each CTU holds one
@@ -499,8 +533,10 @@ Rotated                    1,152  40.4%         35.4%
 
 The case's counts file gives the beats, the least beats and the hold cycles
 of the first phase and the hold cycles of the second, and the bench checks
-each phase against them. The phases of the run are given below (run
-``throughput_final``).
+each phase against them. Every bin of both phases is checked against the
+model, each phase must take exactly its least beat count, and each is held
+to the sustained-rate bound of interface section 4.1. The phases of the run
+are given below (run ``throughput_release11``).
 
 =============================== ============= ==============
 Figure                          First phase   Second phase
@@ -508,30 +544,17 @@ Figure                          First phase   Second phase
 CTUs                            4             8
 Beats, and least beats          20,271        55,015
 Cycles allowed for the holds    90            272
-Cycles, first to last beat      20,359        67,586
+Cycles, first to last beat      20,359        55,281
 Cycles allowed                  20,361        55,287
-Over the allowance              none          12,299
-Sustained-rate bound            applied       waived
 =============================== ============= ==============
 
-Every bin of both phases is checked against the model, and each phase must
-take exactly its least beat count. The sustained-rate bound of interface
-section 4.1 is applied to the first phase. It is waived for the second
-phase because the RTL loses cycles at the start of each 4x4 block, which
-stays an open item, and no RTL change is made for it in release 1.0. The
-bench prints the second phase's cycles from its first beat to its last, its
-least beats, its hold allowance and its cycles over the bound, with a line
-that states the waiver. The cause lies in the 4x4 blocks rather than in the
-range-extension tools, because the same CTUs miss the bound by nearly as
-much with the four flags clear, without transform skip, and on the base
-RTL. At the start of every residual block the merge's queue has run empty
-while its input spends cycles on the end-of-block chunk, the CU bins and
-the placeholder, so a 4x4 block of about 19 beats loses about three cycles.
-
-The throughput goal is taken from the best window of the whole run, which
-both phases reach. The power of the final revision is taken over the second
-phase, from its first beat to its last, whose times the bench prints as the
-figures ``rext_from_ns`` and ``rext_to_ns``.
+Release 1.0 waived the bound for the second phase, which took 67,586
+cycles, because its merge lost about three cycles at the start of each 4x4
+block. Release 1.1 removes those losses (section 2.3), and the waiver is
+gone. The throughput goal is taken from the best window of the whole run,
+which both phases reach. The power of the final revision is taken over the
+second phase, from its first beat to its last, whose times the bench prints
+as the figures ``phase2_from_ns`` and ``phase2_to_ns``.
 
 10.7 Implementation
 -------------------
@@ -583,10 +606,9 @@ levels        each StatCoeff class taken to 56 and back to 0, cRiceParam
 ============= =================================================================
 
 The all_skip and reset_a cases are unchanged. The workload plays the base
-workload and then the range-extension stream of section 10.6 in one run, and
-the bench holds only its first phase to the sustained-rate bound. The second
-phase is measured and its bound is waived, because the RTL loses cycles at
-the start of each 4x4 block (section 10.6). The model's tests
+workload's dense phase and then the range-extension stream of section 10.6
+in one run, and the bench holds both phases to the sustained-rate bound.
+The model's tests
 (``tests/model``) check that each case reaches the content above, and decode
 the model's final-revision streams with libde265 against base-revision
 streams of the same residual. CI installs the decoder from the Debian
