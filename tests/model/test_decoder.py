@@ -1,12 +1,14 @@
 # ----------------------------------------------------------------------------
 # test_decoder.py
-# Model streams decoded by libde265, an independent decoder
+# Model streams decoded by libde265 and by ffmpeg
 # ----------------------------------------------------------------------------
 
 import copy
 import ctypes
 import importlib.util
 import random
+import shutil
+import subprocess
 import sys
 from dataclasses import replace
 from pathlib import Path
@@ -28,13 +30,13 @@ spec.loader.exec_module(gen)
 
 
 # ============================================================================
-# Decoder
+# Decoders
 # ============================================================================
 
 WAITING_FOR_INPUT = 13
 
 
-def load_decoder():
+def load_libde265():
     """The system's libde265, which the machine image carries (Debian package libde265-0)."""
     library = ctypes.CDLL("libde265.so.0")
     library.de265_new_decoder.restype = ctypes.c_void_p
@@ -55,37 +57,103 @@ def load_decoder():
     return library
 
 
-DECODER = load_decoder()
+LIBDE265 = load_libde265()
 
 
-def decode(data):
+def decode_libde265(data):
     """Decoded pictures (three planes of bytes each) and every error or warning."""
-    decoder = DECODER.de265_new_decoder()
+    decoder = LIBDE265.de265_new_decoder()
     buffer = ctypes.create_string_buffer(data, len(data))
-    DECODER.de265_push_data(decoder, buffer, len(data), 0, None)
-    DECODER.de265_flush_data(decoder)
+    LIBDE265.de265_push_data(decoder, buffer, len(data), 0, None)
+    LIBDE265.de265_flush_data(decoder)
     messages = []
     pictures = []
     more = ctypes.c_int(1)
     while more.value:
-        code = DECODER.de265_decode(decoder, ctypes.byref(more))
+        code = LIBDE265.de265_decode(decoder, ctypes.byref(more))
         if code not in (0, WAITING_FOR_INPUT):
-            messages.append(DECODER.de265_get_error_text(code).decode())
-        while (warning := DECODER.de265_get_warning(decoder)) != 0:
-            messages.append(DECODER.de265_get_error_text(warning).decode())
-        while image := DECODER.de265_get_next_picture(decoder):
+            messages.append(LIBDE265.de265_get_error_text(code).decode())
+        while (warning := LIBDE265.de265_get_warning(decoder)) != 0:
+            messages.append(LIBDE265.de265_get_error_text(warning).decode())
+        while image := LIBDE265.de265_get_next_picture(decoder):
             planes = []
             for channel in range(3):
                 stride = ctypes.c_int()
-                plane = DECODER.de265_get_image_plane(image, channel, ctypes.byref(stride))
-                width = DECODER.de265_get_image_width(image, channel)
-                width *= (DECODER.de265_get_bits_per_pixel(image, channel) + 7) // 8
-                height = DECODER.de265_get_image_height(image, channel)
+                plane = LIBDE265.de265_get_image_plane(image, channel, ctypes.byref(stride))
+                width = LIBDE265.de265_get_image_width(image, channel)
+                width *= (LIBDE265.de265_get_bits_per_pixel(image, channel) + 7) // 8
+                height = LIBDE265.de265_get_image_height(image, channel)
                 planes.append(b"".join(bytes(plane[y * stride.value:y * stride.value + width])
                                        for y in range(height)))
             pictures.append(planes)
-    DECODER.de265_free_decoder(decoder)
+    LIBDE265.de265_free_decoder(decoder)
     return pictures, messages
+
+
+# Raw formats of the streams' SPS (4:2:0 at 8 or 10 bits): chroma subsampling
+# in each direction and bytes per sample, little-endian as libde265 gives them
+RAW_FORMATS = {
+    "yuv420p":     (2, 1),
+    "yuv420p10le": (2, 2),
+}
+
+FFMPEG_TIMEOUT = 120
+
+
+def run_ffmpeg(command, data):
+    """Output and messages of one ffmpeg tool; a missing tool fails the test."""
+    path = shutil.which(command[0])
+    if path is None:
+        pytest.fail(f"{command[0]} not found (Debian package ffmpeg)")
+    result = subprocess.run([path, *command[1:]], input=data, capture_output=True, timeout=FFMPEG_TIMEOUT)
+    messages = result.stderr.decode(errors="replace").splitlines()
+    if result.returncode:
+        messages.append(f"{command[0]} exit status {result.returncode}")
+    return result.stdout, messages
+
+
+def decode_ffmpeg(data):
+    """Pictures and messages as decode_libde265 gives them, from ffmpeg's HEVC decoder.
+
+    ffprobe reads the format from the stream's SPS, and ffmpeg writes the
+    pictures in exactly that format, because a conversion to another bit depth
+    would go unseen in comparisons of one decoder's pictures with each other."""
+    probe, messages = run_ffmpeg(["ffprobe", "-v", "error", "-f", "hevc", "-select_streams", "v:0",
+                                  "-show_entries", "stream=pix_fmt,width,height",
+                                  "-of", "default=noprint_wrappers=1", "pipe:0"], data)
+    fields = dict(line.split("=", 1) for line in probe.decode().splitlines() if "=" in line)
+    if messages or fields.get("pix_fmt") not in RAW_FORMATS:
+        return [], messages + [f"stream format {fields} not read or not handled"]
+    subsampling, sample_bytes = RAW_FORMATS[fields["pix_fmt"]]
+    width = int(fields["width"])
+    height = int(fields["height"])
+
+    raw, messages = run_ffmpeg(["ffmpeg", "-v", "error", "-threads", "1", "-f", "hevc", "-i", "pipe:0",
+                                "-fps_mode", "passthrough", "-f", "rawvideo", "-pix_fmt", fields["pix_fmt"],
+                                "pipe:1"], data)
+
+    # Split into pictures and planes
+    luma = width * height * sample_bytes
+    chroma = -(-width // subsampling) * -(-height // subsampling) * sample_bytes
+    size = luma + 2 * chroma
+    if len(raw) % size:
+        messages.append(f"{len(raw)} bytes of output are not whole pictures of {size} bytes")
+    pictures = []
+    for start in range(0, len(raw) - size + 1, size):
+        picture = raw[start:start + size]
+        pictures.append([picture[:luma], picture[luma:luma + chroma], picture[luma + chroma:]])
+    return pictures, messages
+
+
+DECODERS = {
+    "libde265": decode_libde265,
+    "ffmpeg":   decode_ffmpeg,
+}
+
+
+@pytest.fixture(params=list(DECODERS))
+def decode(request):
+    return DECODERS[request.param]
 
 
 # ============================================================================
@@ -151,7 +219,7 @@ def variant(sequence, flip_init, flip_sync):
     return changed
 
 
-def decode_variants(sequence, make_planner, seed):
+def decode_variants(sequence, make_planner, seed, decode):
     """Every variant decodes without a message, to all pictures, and to the same pictures."""
     reference = None
     for flip_init, flip_sync in ((0, 0), (1, 0), (0, 1), (1, 1)):
@@ -173,9 +241,9 @@ def decode_variants(sequence, make_planner, seed):
 # ============================================================================
 
 @pytest.mark.parametrize("seed", range(6))
-def test_random_sequences(seed):
+def test_random_sequences(seed, decode):
     sequence = random_sequence(seed)
-    decode_variants(sequence, lambda: gen.RandomPlanner(random.Random(seed + 100)), seed)
+    decode_variants(sequence, lambda: gen.RandomPlanner(random.Random(seed + 100)), seed, decode)
 
 
 INTRA = SliceConfig(slice_type=rec.SLICE_I, slice_qp=30, max_depth_intra=1, max_depth_inter=0,
@@ -183,26 +251,27 @@ INTRA = SliceConfig(slice_type=rec.SLICE_I, slice_qp=30, max_depth_intra=1, max_
 INTER = replace(INTRA, slice_type=rec.SLICE_P)
 
 
-def test_dense_groups():
+def test_dense_groups(decode):
     picture = Picture(128, 64)
     sequence = [(picture, [SliceSpec(0, INTRA)]), (picture, [SliceSpec(0, INTER)])]
-    decode_variants(sequence, lambda: gen.DensePlanner(random.Random(1)), 1)
+    decode_variants(sequence, lambda: gen.DensePlanner(random.Random(1)), 1, decode)
 
 
-def test_escape_levels():
+def test_escape_levels(decode):
     picture = Picture(128, 64)
     kinds = ["ones", "twos", "max", "extreme", "ones", "zero", "twos", "extreme"]
-    decode_variants([(picture, [SliceSpec(0, INTRA)])], lambda: gen.LevelsPlanner(random.Random(2), kinds), 2)
+    sequence = [(picture, [SliceSpec(0, INTRA)])]
+    decode_variants(sequence, lambda: gen.LevelsPlanner(random.Random(2), kinds), 2, decode)
 
 
-def test_worst_record_ctus():
+def test_worst_record_ctus(decode):
     picture = Picture(128, 64)
     sequence = [(picture, [SliceSpec(0, INTRA)]), (picture, [SliceSpec(0, INTER)])]
     kinds = ["intra", "intra", "inter", "inter"]
-    decode_variants(sequence, lambda: gen.WorstRecordPlanner(random.Random(3), kinds), 3)
+    decode_variants(sequence, lambda: gen.WorstRecordPlanner(random.Random(3), kinds), 3, decode)
 
 
-def test_skipped_ctus():
+def test_skipped_ctus(decode):
     picture = Picture(256, 64)
     sequence = [(picture, [SliceSpec(0, INTRA)]), (picture, [SliceSpec(0, INTER)])]
 
@@ -211,10 +280,10 @@ def test_skipped_ctus():
         skipped = gen.SkipPlanner(random.Random(6), {1, 3})
         return gen.ListPlanner([coded] * 4 + [skipped] * 4)
 
-    decode_variants(sequence, planner, 4)
+    decode_variants(sequence, planner, 4, decode)
 
 
-def test_wavefront_row_edges():
+def test_wavefront_row_edges(decode):
     """The P picture is the last one of the wavefront case: saves between
     merge_idx and end_of_slice_segment_flag, and row ends of two terminate bins
     after bypass bins. Its decode must equal that without entropy sync."""
@@ -233,14 +302,14 @@ def test_wavefront_row_edges():
     for picture_in, specs in sequence:
         writer.picture(picture_in, specs, planners)
     assert gen.edge_patterns(pack_beats(model.run(writer.streams).sequence)) >= gen.EDGE_PATTERNS
-    decode_variants(sequence, planner, seed)
+    decode_variants(sequence, planner, seed, decode)
 
 
-def test_chroma_flags_above_their_blocks():
+def test_chroma_flags_above_their_blocks(decode):
     """cbf_cb and cbf_cr coded at nodes whose first blocks carry no chroma
     levels: 64x64 and 32x32 CUs with chroma in their last block alone, and
     8x8 CUs of four 4x4 luma blocks; all intra in the first picture."""
     picture = Picture(*gen.CHROMA_PICTURE)
     sequence = [(picture, [SliceSpec(0, replace(gen.CHROMA_CONFIG, slice_type=rec.SLICE_I))]),
                 (picture, [SliceSpec(0, gen.CHROMA_CONFIG)])]
-    decode_variants(sequence, lambda: gen.ChromaFlagPlanner(random.Random(14)), 14)
+    decode_variants(sequence, lambda: gen.ChromaFlagPlanner(random.Random(14)), 14, decode)
