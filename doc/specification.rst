@@ -608,27 +608,57 @@ levels        each StatCoeff class taken to 56 and back to 0, cRiceParam
 The all_skip and reset_a cases are unchanged. The workload plays the base
 workload's dense phase and then the range-extension stream of section 10.6
 in one run, and the bench holds both phases to the sustained-rate bound.
-The model's tests
-(``tests/model``) check that each case reaches the content above, and decode
-the model's final-revision streams with libde265 against base-revision
-streams of the same residual. CI installs the decoder from the Debian
-package libde265-0, which gives version 1.1.3. ``make test-model-final``
-runs them on the patched copy. It leaves out the check of the generated
-context package and document, because the copy holds no documents and the
-patch changes neither these files nor their generator, and ``make
-test-model`` makes that check.
+The model's tests (``tests/model``) check that each case reaches the
+content above, and decode the model's streams with two HEVC decoders
+(section 11.1). ``make test-model-final`` runs them on the patched copy. It
+leaves out the check of the generated context package and document, because
+the copy holds no documents and the patch changes neither these files nor
+their generator, and ``make test-model`` makes that check.
 
-The decoder departs from the standard in one place that the final streams
-reach. It decides the rotation of a chroma block from the CU at the chroma
-sample position read as a luma position, not from the block's own CU
-(section 8.6.2). test_rotation_in_inter_pictures_chroma meets it and is
-kept as a strict expected failure, so a decoder that is put right makes it
-fail and it can be restored. The decoder's clamp of cRiceParam at 29 and of
-StatCoeff at 119 is never reached by 16-bit levels, which hold them to 14
-and 56.
+11.1 Decoders
+-------------
 
-An older decoder, version 1.0.15, neither stores nor loads StatCoeff with
-the context variables at a wavefront row (sections 9.3.1, 9.3.2.4 and
-9.3.2.5), and fails test_statistics_across_wavefront_rows, since the row
-then goes on with the statistics left at the end of the row above. Version
-1.1.3 passes it, so the test stands without a mark and needs that version.
+Two decoders read the model's streams, and every decode test runs once with
+each of them. CI installs both from Debian packages, and a test fails when
+its decoder is missing. The decoders are listed below.
+
+========= ======= ============ ==============================================
+Decoder   Version Package      Use in the tests
+========= ======= ============ ==============================================
+libde265  1.1.3   libde265-0   library called from the test
+ffmpeg    7.1.6   ffmpeg       ffmpeg's HEVC decoder, run as a program that
+                               writes raw pictures in the format that
+                               ffprobe reads from the stream (4:2:0 at 8 or
+                               10 bits)
+========= ======= ============ ==============================================
+
+Each decoder's pictures are compared only with its own. A base-revision
+stream is decoded in four variants, with cabac_init_flag and entropy sync
+flipped where that cannot change the pictures, and every variant must give
+all pictures, no error or warning, and the same pictures. A final-revision
+stream is decoded together with a base-revision stream of the same residual,
+and both must decode without a message, to every picture, and to the same
+pictures.
+
+Both decoders pass every decode test of both revisions but one. In
+test_rotation_in_inter_pictures_chroma, chroma transform-skip blocks are
+rotated in P and B pictures that mix intra and inter CUs. ffmpeg decodes
+the final stream and its base equivalent to equal pictures, and the test
+passes with it. libde265 decodes them to different pictures without a
+message, and that case is kept as a strict expected failure, so a libde265
+that decodes it as ffmpeg does makes it fail and the mark can be removed.
+The same sequence with chroma transform skip cleared
+(test_rotation_in_inter_pictures_luma) pass with both decoders.
+
+test_statistics_at_their_top_and_back takes StatCoeff to 56 and cRiceParam
+to 14, the highest values that 16-bit levels reach, and both decoders give
+no message for it. With libde265 1.0.15,
+test_statistics_across_wavefront_rows failed, and it passes with 1.1.3, so
+the tests need that version.
+
+The two decoders do not give the same pictures for every stream. Decoding
+the six random sequences of test_random_sequences with both gave different
+chroma samples in three of them (seeds 0 to 2), in pictures of two or three
+slices with chroma SAO. The luma samples were equal, and the differences
+were gone with chroma SAO off in every slice or with each picture coded as
+one slice. Which decoder is right there was not checked.
