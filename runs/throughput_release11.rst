@@ -124,7 +124,31 @@ the holds and these cycles take 266 cycles, against 266 allowed in the base
 and 272 in the final. The sort of release 1.0 differs slightly from that of
 run ``throughput_final``, which counted context file holds at the coder port.
 
-4. Checks of the change
+4. Timing at placement
+======================
+
+The base revision was placed with the change (``make place``, commit
+269b9b0) and read at SS in ``func`` with the flow's placement report, which
+takes the scan-stitched netlist, the clock gates and the constraints' OCV
+derate and uncertainty with ideal clocks. The merge's former loop is now
+the worst path, level with the context file's initialization scale::
+
+    mode          func
+    setup_wns_ps  69.05
+    setup_tns_ps  0.0
+    utilization   0.5673
+
+    Startpoint: u_bin_merge.read_pointer[0]$_DFFE_PP_
+    Endpoint: u_bin_merge.pick_slot_valid[0]$_DFFE_PP_          69.1   slack (MET)
+    Startpoint: u_context_file.scale_offset[20]$_DFFE_PP_
+    Endpoint: u_context_file.bulk_state[19]$_DFFE_PP_           70.2   slack (MET)
+
+The ring's pointers grew from six to seven bits, which adds one rotator
+stage to the loop. The six-lane base of run ``lanes6_placement`` placed at a
+worst slack of 71.65 ps, so the change costs about 3 ps there and keeps the
+margin.
+
+5. Checks of the change
 =======================
 
 The second phase's bound is new in the base revision and was waived in the
@@ -154,7 +178,7 @@ Skip while the queue is full         4,403      2,311    4,142     4,558
 Reset with the merge or FIFO busy    0          0        0         4
 ==================================== ========== ======== ========= ========
 
-5. Open
+6. Open
 =======
 
 The bound is met exactly in the base revision's second phase, with no cycle
