@@ -5,10 +5,10 @@ equivalence_open_values,4a66830,global placement,-,-,-,-,-,-,0.510,equivalence_o
 checks_spoilt_inputs,4a66830,global placement,-,-,-,-,-,-,0.510,checks_spoilt_inputs.rst,every check failed its spoilt input
 placement_6798942,6798942,detailed placement,70.5,0.0,-6.8,-,-,7310.3,0.510,-,ideal clocks and not routed with layout CI checks passed and equivalent
 congestion_first,6798942,global route,-,-,-,0,-,7310.3,0.510,congestion_first.rst,565 edges over the adjusted capacity and none over the full
-lanes2_synthesis,b6404e3,synthesis,-,-,-,-,-,5928.6,-,remainder_lanes.rst
-lanes4_synthesis,b6404e3,synthesis,-,-,-,-,-,6195.7,-,remainder_lanes.rst
-lanes6_synthesis,b6404e3,synthesis,-,-,-,-,-,6525.0,-,remainder_lanes.rst
-lanes6_placement,95515f5,detailed placement,71.65,0.0,-4.97,-,-,7656.2,0.510,remainder_lanes.rst
+lanes2_synthesis,b6404e3,synthesis,-,-,-,-,-,5928.6,-,remainder_lanes.rst,-
+lanes4_synthesis,b6404e3,synthesis,-,-,-,-,-,6195.7,-,remainder_lanes.rst,-
+lanes6_synthesis,b6404e3,synthesis,-,-,-,-,-,6525.0,-,remainder_lanes.rst,-
+lanes6_placement,95515f5,detailed placement,71.65,0.0,-4.97,-,-,7656.2,0.510,remainder_lanes.rst,-
 clock_tree_hung,362e615,clock tree,19.0,0.0,5.5,-,-,8079.7,0.510,clock_tree_first.rst,macro clock pins hung on own buffers after the tree and 4318 hold buffers with estimated wires
 clock_tree_builder,e5047d6,clock tree,22.8,0.0,6.3,-,-,7973.8,0.510,clock_tree_first.rst,macro clock pins balanced by the tree builder and 2406 hold buffers with estimated wires
 route_first_global,e5047d6,global route,10.1,0.0,8.2,0,-,8117.5,0.510,route_first.rst,721 edges over the adjusted capacity and none over the full
@@ -29,7 +29,7 @@ signoff_final_6aaeadb,6aaeadb,sign-off,31.7,0.0,4.6,0,0,8510.3,0.540,signoff_fin
 signoff_final_pass,1db4a4e,sign-off,31.7,0.0,4.6,0,0,8510.3,0.540,signoff_final_pass.rst,SIGNOFF PASS with every mutant caught and every own check passing
 faults,41ef0bd,sign-off faults,-,-,-,-,-,-,-,faults.rst,every planted fault failed its check: 4 of 4 in the base and 6 of 6 in the final revision; the frozen pin-order fault runs at a release only
 throughput_final,fcd96d4,RTL simulation,-,-,-,-,-,-,-,throughput_final.rst,final workload with every range-extension tool on reaches 1800.2 M bins/s but takes 67586 cycles from first to last beat against 55287 allowed since each 4x4 block loses about three cycles in the merge
-throughput_final_phases,4d42b0d,RTL simulation,-,-,-,-,-,-,-,throughput_final.rst,final workload in two phases with the base workload meeting the sustained rate (20359 cycles against 20361 allowed) and the range-extension phase measured with the bound waived (67586 against 55287 allowed) at 1800.2 M bins/s with bench, coverage and mutants passing
+throughput_final_phases,4d42b0d,RTL simulation,-,-,-,-,-,-,-,throughput_final.rst,final workload in two phases with the base workload meeting the sustained rate (20359 cycles against 20361 allowed); and the range-extension phase measured with the bound waived (67586 against 55287 allowed) at 1800.2 M bins/s with the bench and coverage and mutants passing
 release_repeatable,eddddec,GDS,40.2,0.0,8.9,-,-,8202.6,0.513,release_repeatable.rst,second build from synthesis gave the same bytes for GDS DEF database netlist SPEF and views
 clock_skew_base_signoff,fcd96d4,sign-off of clocks slack electrical,51.3,0.0,8.7,-,-,-,0.513,clock_skew_final.rst,rebuilt base layout gave skew 36.6 ps and port-register offset 18.7 ps as signoff_base_pass
 clock_skew_bound10_base,fcd96d4,detailed route,23.3,0.0,5.2,0,0,8207.8,0.513,clock_skew_final.rst,tree bound 10 ps; skew 28.7 ps at SS with 48 ps more insertion and 2545 hold buffers; not adopted
@@ -44,3 +44,5 @@ timing_power_tables_final,fcd96d4,sign-off slack and power,31.7,-,4.6,-,-,8510.3
 final_record,73b33f0,sign-off,57.5,0.0,10.0,0,0,8584.3,0.540,final_record.rst,SIGNOFF PASS with figures recorded: final tree without BUFx4 at a 10 ps bound (skew 29.8 ps) and power 97.4 mW over the range-extension phase
 release_base,3b81103,sign-off --release,51.3,0.0,8.7,0,0,8202.6,0.513,release.rst,SIGNOFF PASS under --release from a clean checkout; figures equal to signoff_base_pass; 4 of 4 faults caught; manifest equal
 release_final,3b81103,sign-off --release,57.5,0.0,10.0,0,0,8584.3,0.540,release.rst,SIGNOFF PASS under --release from a clean checkout; figures equal to final_record; 7 of 7 faults caught; manifest equal
+throughput_release11,269b9b0,simulation,-,-,-,-,-,-,-,throughput_release11.rst,merge skips and a 96-bin queue with the CU chunk FIFO; workload phase 2 of 4x4 blocks at 58378 of 58378 cycles (base) and 55281 of 55287 (final); 74441 and 67586 on release 1.0's RTL
+placement_release11,269b9b0,detailed placement,69.05,0.0,-4.41,-,-,7979.6,0.5345,throughput_release11.rst,ideal clocks and not routed; four remainder lanes; worst path the merge's former loop at 69.1 ps
