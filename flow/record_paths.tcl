@@ -206,8 +206,13 @@ if {[info exists env(RECORD_HOLD_BUFFERS)] && $env(RECORD_HOLD_BUFFERS)} {
       set input [get_pins -of_objects $cell -filter "direction == input"]
       set path_ends [find_timing_paths -path_delay min -through $input -group_path_count 1 -endpoint_path_count 1]
       set class other
-      if {[llength $path_ends] && [get_property [get_property [lindex $path_ends 0] startpoint] is_port]} {
-        set class port
+      # A path from an input port starts at the port object itself, which
+      # has no is_port property.
+      if {[llength $path_ends]} {
+        set start [get_property [lindex $path_ends 0] startpoint]
+        if {[llength [get_ports -quiet [get_full_name $start]]]} {
+          set class port
+        }
       }
     }
     puts $out [format "hold_buffer\t%s\t%s\t%.4f\t%s\t%s" [get_full_name $cell] [get_property $cell ref_name] \
