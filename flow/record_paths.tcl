@@ -175,7 +175,7 @@ proc leaf_loads {pin {depth 0}} {
 }
 
 proc load_class {load} {
-  if {[get_property $load is_port]} { return port }
+  if {[llength [get_ports -quiet [get_full_name $load]]]} { return port }
   set cell [get_property [get_cells -of_objects $load] ref_name]
   set pin  [get_property $load lib_pin_name]
   if {$cell eq "fakeram7_64x256"} {
