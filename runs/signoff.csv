@@ -1,33 +1,35 @@
 name,figure,value
 binarizer-base,bench_ctx_mbins_per_s,1800.2
-binarizer-base,bench_cycles,21131
-binarizer-base,cell_area_um2,8202.56
+binarizer-base,bench_cycles,79599
+binarizer-base,bench_phase2_from_ns,23586
+binarizer-base,bench_phase2_to_ns,88442.8
+binarizer-base,cell_area_um2,8625.27
 binarizer-base,core_area_um2,35995.9
 binarizer-base,die_area_um2,36872.8
 binarizer-base,excepted_endpoints,4
 binarizer-base,exceptions,6
-binarizer-base,hold_slack_ns,0.008676
+binarizer-base,hold_slack_ns,0.005406
 binarizer-base,max_delays_ns,0.5
 binarizer-base,period_ns,1.111
-binarizer-base,power_mw,97.352
-binarizer-base,setup_slack_ns,0.051287
-binarizer-base,synth_cells,45893
-binarizer-base,timed_endpoints,45194
-binarizer-base,wire_length_um,609809
+binarizer-base,power_mw,97.8484
+binarizer-base,setup_slack_ns,0.031219
+binarizer-base,synth_cells,46629
+binarizer-base,timed_endpoints,48414
+binarizer-base,wire_length_um,634398
 binarizer-final,bench_ctx_mbins_per_s,1800.2
-binarizer-final,bench_cycles,88807
-binarizer-final,bench_rext_from_ns,23586
-binarizer-final,bench_rext_to_ns,98672.9
-binarizer-final,cell_area_um2,8584.27
+binarizer-final,bench_cycles,76502
+binarizer-final,bench_phase2_from_ns,23586
+binarizer-final,bench_phase2_to_ns,85002.1
+binarizer-final,cell_area_um2,8966.47
 binarizer-final,core_area_um2,35995.9
 binarizer-final,die_area_um2,36872.8
 binarizer-final,excepted_endpoints,4
 binarizer-final,exceptions,6
-binarizer-final,hold_slack_ns,0.009953
+binarizer-final,hold_slack_ns,0.002862
 binarizer-final,max_delays_ns,0.5
 binarizer-final,period_ns,1.111
-binarizer-final,power_mw,97.4098
-binarizer-final,setup_slack_ns,0.057489
-binarizer-final,synth_cells,49273
-binarizer-final,timed_endpoints,46164
-binarizer-final,wire_length_um,639393
+binarizer-final,power_mw,98.641
+binarizer-final,setup_slack_ns,0.028872
+binarizer-final,synth_cells,48643
+binarizer-final,timed_endpoints,49380
+binarizer-final,wire_length_um,636640
