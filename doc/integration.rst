@@ -141,8 +141,8 @@ The figures of record are given below.
 ========= ============================ ============== ======================
 Revision  Run                          Worst rail     Share used
 ========= ============================ ============== ======================
-base      ``signoff_base_pass``        11.5 mV, 1.65% 83% of 2.0%
-final     ``final_record``             11.1 mV, 1.58% 79% of 2.0%
+base      ``record_base_11``           11.6 mV, 1.65% 83% of 2.0%
+final     ``record_final_11``          11.5 mV, 1.64% 82% of 2.0%
 ========= ============================ ============== ======================
 
 Both rest on typical-only SRAM views and are estimates. The final
@@ -311,8 +311,8 @@ passed their check.
 
 The power of one binarizer is estimated at TT (0.70 V, 25 C) from the routed
 netlist with its extracted parasitics, under the activity of the workload run
-at the 1.111 ns clock: the whole run in the base revision, and its
-range-extension phase in the final (specification section 10.6). For the
+at the 1.111 ns clock: the whole run of both phases in the base revision,
+and its range-extension phase in the final (specification section 10.6). For the
 chip's budget each SRAM macro is counted at the specification's figure, 2.5
 mW for a 64x256 or 256x64 macro and 1 mW for the 128x64 and 64x28 macros,
 which is 42.0 mW for the 18 macros. The budget of one instance is given
@@ -321,22 +321,23 @@ below.
 ======================== ========== ===========
 Part                     Base, mW   Final, mW
 ======================== ========== ===========
-Clock tree and gates     3.28       3.71
-Registers                3.91       3.74
-Logic                    2.26       2.05
-Standard cells           9.44       9.50
+Clock tree and gates     3.43       4.06
+Registers                3.98       4.07
+Logic                    2.53       2.60
+Standard cells           9.94       10.73
 SRAM macros              42.00      42.00
-Block                    51.44      51.50
+Block                    51.94      52.73
 ======================== ========== ===========
 
-The base figures come from run ``timing_power_tables`` and the final ones
-from run ``final_record``. The standard cells' figure is the sign-off power
-less the macro power of its instance table (``power/instances.tsv``). The
-chip carries two instances, so the binarizers take about 103 mW together.
-The hold buffers are part of the logic figure and take under 0.1 mW in
-either revision.
+The figures come from the record runs of release 1.1 (``runs/release11.rst``).
+The standard cells' figure is the sign-off power less the macro power of its
+instance table (``power/instances.tsv``). The chip carries two instances, so
+the binarizers take about 104 mW together in the base revision and 105 mW
+in the final. The hold buffers are part of the
+logic figure and take about 0.1 mW in either revision.
 
-The sign-off power of record (97.4 mW in both revisions) charges every macro
+The sign-off power of record (97.8 mW in the base and 98.6 mW in the final)
+charges every macro
 its Liberty power of about 2.55 mW as well as the specification's figure, so
 it is 45.9 mW above this budget. The static drop of record is computed at
 that higher current and is therefore pessimistic by the Liberty charge. All

@@ -46,3 +46,7 @@ release_base,3b81103,sign-off --release,51.3,0.0,8.7,0,0,8202.6,0.513,release.rs
 release_final,3b81103,sign-off --release,57.5,0.0,10.0,0,0,8584.3,0.540,release.rst,SIGNOFF PASS under --release from a clean checkout; figures equal to final_record; 7 of 7 faults caught; manifest equal
 throughput_release11,269b9b0,simulation,-,-,-,-,-,-,-,throughput_release11.rst,merge skips and a 96-bin queue with the CU chunk FIFO; workload phase 2 of 4x4 blocks at 58378 of 58378 cycles (base) and 55281 of 55287 (final); 74441 and 67586 on release 1.0's RTL
 placement_release11,269b9b0,detailed placement,69.05,0.0,-4.41,-,-,7979.6,0.5345,throughput_release11.rst,ideal clocks and not routed; four remainder lanes; worst path the merge's former loop at 69.1 ps
+record_base_11,20e9fbb,sign-off --record,31.2,0.0,5.4,0,0,8625.3,0.5345,release11.rst,SIGNOFF PASS with figures recorded; four remainder lanes and the new merge; skew 53.9 ps; power 97.8 mW over both workload phases
+record_final_11_first,20e9fbb,sign-off --record,-,-,-2.0,0,0,-,0.5524,release11.rst,stopped after the slack check failed hold at FF on three endpoints by up to 2.0 ps; fixed by five listed hold buffers
+final_slack_11,afa64f0,sign-off --only slack,28.9,0.0,2.9,-,-,-,0.5524,release11.rst,slack check alone passes after the listed hold buffers
+record_final_11,afa64f0,sign-off --record,28.9,0.0,2.9,0,0,8966.5,0.5524,release11.rst,SIGNOFF PASS with figures recorded; skew 32.4 ps; power 98.6 mW over the range-extension phase
