@@ -7,7 +7,98 @@
 Binarizer releases
 ==================
 
-1. Release 1.0
+1. Release 1.1
+==============
+
+Release 1.1 is commit d1d0e72. It holds both revisions in release 1.0's
+outline, pins, pin order, macro placement and power grid, with one
+functional change: the block gives a beat every cycle on streams of 4x4
+blocks as well as on dense 32x32 blocks. In release 1.0 the range-extension
+phase of the final workload took 67,586 cycles where its least beats and
+holds allow 55,287, and the base RTL lost the same cycles on such streams
+(``runs/throughput_final.rst``). Release 1.1 removes those losses
+(``runs/throughput_release11.rst``, specification sections 2.3, 8 and 9).
+
+1.1 Changes
+-----------
+
+The changes from release 1.0 are listed below.
+
+=============================== ===============================================
+Part                            Change
+=============================== ===============================================
+Bin merge                       end-of-block and placeholder tokens taken with
+                                the other stream's next chunk; a queue of 96
+                                bins, taking a chunk at 79 or fewer
+CU sequencer                    chunk FIFO of a head, four middle entries and a
+                                tail into which elements fold
+Level unit                      four Rice remainder lanes instead of six
+Workload and bench              the base workload gains a phase of 4x4 blocks;
+                                both phases of both revisions are held to their
+                                least beats and holds, with no waiver
+Final revision's layout         six listed hold buffers after routing (one in
+                                release 1.0)
+Model tests                     every stream also decoded by ffmpeg's decoder
+Checks                          the base layout is held to release 1.0's
+                                outline, pins, macros and grid
+                                (``make check-release-floorplan``)
+=============================== ===============================================
+
+1.2 Sign-off
+------------
+
+Each revision was built from a clean checkout of commit d1d0e72 with an empty
+build folder and signed off by one command with ``--release``, the base
+first. The runs ended as below (``runs/release11.rst``).
+
+::
+
+   SIGNOFF PASS binarizer-base: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS binarizer-final: 32 passed; not applicable: antenna, levels
+
+Every own check that ``make signoff`` runs after the sign-off command passed
+in both runs, the release floorplan check of the base and the manifests
+among them.
+
+1.3 Figures
+-----------
+
+The main figures of the release runs are given below beside those of
+release 1.0. The README gives the full table of targets.
+
+==================================== ============ ============ ============ ============
+Figure                               Base 1.0     Base 1.1     Final 1.0    Final 1.1
+==================================== ============ ============ ============ ============
+Workload, 4x4 phase, cycles          -            58,378       67,586       55,281
+Allowed for that phase               -            58,378       55,287       55,287
+Cells after synthesis                45,893       46,629       49,273       48,643
+Starting utilization                 51.3%        53.5%        54.0%        55.2%
+Setup slack, every corner            +51.3 ps     +31.2 ps     +57.5 ps     +28.9 ps
+Hold slack, every corner             +8.7 ps      +5.4 ps      +10.0 ps     +2.9 ps
+Clock skew, SS                       36.6 ps      53.9 ps      29.8 ps      32.4 ps
+Port-register offset, SS             18.7 ps      21.6 ps      15.7 ps      6.6 ps
+Static IR drop, worst rail           1.65%        1.65%        1.58%        1.64%
+Power, sign-off (estimate)           97.4 mW      97.8 mW      97.4 mW      98.6 mW
+Power, macros at specification's     51.4 mW      51.9 mW      51.5 mW      52.7 mW
+Context-coded bins at the coder port 1,800.2 M/s  1,800.2 M/s  1,800.2 M/s  1,800.2 M/s
+==================================== ============ ============ ============ ============
+
+1.4 Open items
+--------------
+
+Release 1.1 leaves open the items of section 4 of the README. The rate is
+held to its bound on the two workloads' streams alone, the base's starting
+utilization is 53.5% against the 51% at which the outline was fixed, and the
+setup slack of both revisions is lower than in release 1.0.
+
+1.5 Rebuilding release 1.0
+--------------------------
+
+Release 1.0 stays buildable from commit 3b81103, whose sources, views and
+manifests are those of that release: ``git checkout 3b81103`` and then the
+two commands of section 2.5.
+
+2. Release 1.0
 ==============
 
 Release 1.0 is commit 3b81103. It holds both revisions of the block in one
@@ -27,8 +118,8 @@ final     the base sources with            ``signoff/binarizer.toml``     releas
                                            ``binarizer-final.toml``
 ========= ================================ ============================== ==============
 
-2. Sign-off
-===========
+2.1 Sign-off
+------------
 
 The two release runs ended as below (``runs/release.rst``).
 
@@ -43,8 +134,8 @@ synthesized, placed and routed netlists, the scan flush of the placed and
 routed netlists, the SLVT share, the floorplan check, for the final revision
 the frozen floorplan against the base, and the release manifest.
 
-3. Hand-off
-===========
+2.2 Hand-off
+------------
 
 The hand-off of each revision is listed below. The views that are not
 committed are rebuilt by ``make views`` and held to the manifest.
@@ -68,8 +159,8 @@ Run records                     ``runs/``
 Integration notes               ``doc/integration.rst``
 =============================== ============================================
 
-4. Figures
-==========
+2.3 Figures
+-----------
 
 The main figures of the release runs are given below. The README gives the
 full table of targets.
@@ -87,16 +178,16 @@ Cells after synthesis                45,893             49,273
 Context-coded bins at the coder port 1,800.2 M/s        1,800.2 M/s
 ==================================== ================== ===================
 
-5. Open items
-=============
+2.4 Open items
+--------------
 
 Release 1.0 leaves open the items of section 4 of the README. The main one
 is the sustained beat rate on streams of 4x4 blocks, which falls about 22%
 short of a beat a cycle in the final revision's range-extension workload
 (``runs/throughput_final.rst``).
 
-6. Rebuilding a revision
-========================
+2.5 Rebuilding a revision
+-------------------------
 
 A revision is rebuilt and checked against its manifest from a clean
 checkout of the release commit by ``make signoff SIGNOFF_FLAGS=--release``

@@ -50,3 +50,5 @@ record_base_11,20e9fbb,sign-off --record,31.2,0.0,5.4,0,0,8625.3,0.5345,release1
 record_final_11_first,20e9fbb,sign-off --record,-,-,-2.0,0,0,-,0.5524,release11.rst,stopped after the slack check failed hold at FF on three endpoints by up to 2.0 ps; fixed by five listed hold buffers
 final_slack_11,afa64f0,sign-off --only slack,28.9,0.0,2.9,-,-,-,0.5524,release11.rst,slack check alone passes after the listed hold buffers
 record_final_11,afa64f0,sign-off --record,28.9,0.0,2.9,0,0,8966.5,0.5524,release11.rst,SIGNOFF PASS with figures recorded; skew 32.4 ps; power 98.6 mW over the range-extension phase
+release_base_11,d1d0e72,sign-off --release,31.2,0.0,5.4,0,0,8625.3,0.5345,release11.rst,SIGNOFF PASS under --release from a clean clone beside the lock; figures equal to record_base_11; 4 of 4 faults caught; release floorplan check and manifest pass
+release_final_11,d1d0e72,sign-off --release,28.9,0.0,2.9,0,0,8966.5,0.5524,release11.rst,SIGNOFF PASS under --release from a clean clone beside the lock; figures equal to record_final_11; 7 of 7 faults caught; frozen floorplan and manifest pass
