@@ -841,9 +841,14 @@ module level_unit
     .gated_clk (out_clk)
   );
 
+  // Held inverted, because the kit's flip-flops have only an inverted output
+  chunk_t residual_chunk_n;
+
   always_ff @(posedge out_clk) begin
-    residual_chunk <= out_next;
+    residual_chunk_n <= ~out_next;
   end
+
+  assign residual_chunk = ~residual_chunk_n;
 
   // ==========================================================================
   // Checks

@@ -411,15 +411,18 @@ module scan_reader
     );
 
     descriptor_t       descriptor;
-    logic [15:0][15:0] level;
+    logic [15:0][15:0] level_n;
 
+    // Levels are held inverted in the ring and the head, because the kit's
+    // flip-flops have only an inverted output. A word that passes through
+    // unchanged then needs no inverter a bit.
     always_ff @(posedge ring_clk[entry]) begin
       descriptor <= s2;
-      level      <= scan_level;
+      level_n    <= ~scan_level;
     end
 
     assign ring_descriptor[entry] = descriptor;
-    assign ring_level[entry]      = level;
+    assign ring_level[entry]      = ~level_n;
   end
 
   // ==========================================================================
@@ -427,7 +430,7 @@ module scan_reader
   // ==========================================================================
 
   descriptor_t       head;
-  logic [15:0][15:0] head_level;
+  logic [15:0][15:0] head_level_n;
 
   clock_gate u_head_gate (
     .clk       (clk),
@@ -452,12 +455,12 @@ module scan_reader
   end
 
   always_ff @(posedge head_clk) begin
-    head       <= head_from_ring ? ring_head : s2;
-    head_level <= head_from_ring ? ring_head_level : scan_level;
+    head         <= head_from_ring ? ring_head : s2;
+    head_level_n <= ~(head_from_ring ? ring_head_level : scan_level);
   end
 
   assign group_valid = head_valid;
-  assign group_level = head_level;
+  assign group_level = ~head_level_n;
 
   always_comb begin
     group_request                        = '0;

@@ -112,24 +112,27 @@ module tile_store (
   // Nonzero flags
   // ==========================================================================
 
-  logic [SLOTS-1:0] nonzero [2];
+  // The flags are held inverted (a set bit marks an all-zero group). With
+  // the kit's flip-flops, whose only output is inverted, that maps to fewer
+  // cells around the read select.
+  logic [SLOTS-1:0] zero [2];
   logic             port_nonzero;
 
   assign port_nonzero = |port_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      nonzero[0] <= '0;
-      nonzero[1] <= '0;
+      zero[0] <= '1;
+      zero[1] <= '1;
     end else begin
       if (store_release)
-        nonzero[read_bank] <= '0;
+        zero[read_bank] <= '1;
       if (port_valid && port_in_range)
-        nonzero[port_bank][port_addr] <= port_nonzero;
+        zero[port_bank][port_addr] <= ~port_nonzero;
     end
   end
 
-  assign store_nonzero = nonzero[read_bank];
+  assign store_nonzero = ~zero[read_bank];
 
   // ==========================================================================
   // Write staging, one register a channel
@@ -167,15 +170,19 @@ module tile_store (
     );
 
     logic [5:0]   addr;
-    logic [255:0] data;
+    logic [255:0] data_n;
 
+    // The kit's flip-flops have only an inverted output, so a register that
+    // passes a word on unchanged needs an inverter a bit. The staged word is
+    // held inverted, which takes those inverters out of both the port-to-stage
+    // and the stage-to-macro connections.
     always_ff @(posedge stage_clk[channel]) begin
-      addr <= port_addr[5:0];
-      data <= port_data;
+      addr   <= port_addr[5:0];
+      data_n <= ~port_data;
     end
 
     assign stage_addr[channel] = addr;
-    assign stage_data[channel] = data;
+    assign stage_data[channel] = ~data_n;
   end
 
   // ==========================================================================
