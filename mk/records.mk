@@ -89,3 +89,19 @@ test-record-tables:
 	  grep -qF -- "$$expect" $(RECORD_CASES)/$$name.log || { echo "$$name: no fault '$$expect'"; exit 1; }; \
 	  echo "$$name: failed as expected: $$(grep -m1 -F -- "$$expect" $(RECORD_CASES)/$$name.log)"; \
 	done
+
+# ============================================================================
+# Area by unit
+# ============================================================================
+
+# Standard-cell area of the synthesized netlist by unit and cell class, with
+# every flop counted as its scan twin, as at the floorplan. AREA_NETLISTS
+# may name more netlists as LABEL=PATH, such as those of an earlier release.
+AREA_NETLISTS ?=
+
+.PHONY: area-by-unit
+
+area-by-unit: $(SYNTH_NET) scripts/area_by_unit.py
+	$(PYTHON) scripts/area_by_unit.py --top $(TOP) --scan --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  $(foreach netlist,$(AREA_NETLISTS),--netlist $(netlist)) --netlist $(REVISION)=$(SYNTH_NET) > $(SYNTH_DIR)/area_by_unit.txt
+	cat $(SYNTH_DIR)/area_by_unit.txt
