@@ -18,4 +18,17 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 
-save_image -resolution 0.35 {*}$hidden $env(FLOW_IMAGE)
+# The viewer leaves out cells shorter than a pixel, so a placed picture is
+# drawn at a little under one row per pixel. At that scale the macros come
+# out hatched as placement blockages, which is turned off so that the cells
+# stand out. A routed picture stays at 0.35 um per pixel, because its wiring
+# already shows the logic and the file would otherwise near 1 MB.
+if {$shown eq {}} {
+  set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  set resolution [expr {0.95 * [ord::dbu_to_microns $row_height]}]
+  lappend hidden -display_option {Blockages/Placement false}
+} else {
+  set resolution 0.35
+}
+
+save_image -resolution $resolution {*}$hidden $env(FLOW_IMAGE)
