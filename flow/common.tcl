@@ -21,16 +21,36 @@ proc read_constraints {} {
   if {$::clock_tree_built} { set_wire_rc -clock -layers $::env(FLOW_CLOCK_WIRE_LAYERS) }
 }
 
-# Wire parasitics of a stage: placement, global_routing or extracted. The
-# kit has one set of extraction rules, so both corners read the same SPEF.
+# Wire parasitics of a stage: placement, global_routing, extracted (written
+# to the SPEF) or spef (read from it). The kit has one set of extraction
+# rules, so both corners read the same SPEF.
+#
+# Once the tree is built, the port delays count from the registers' mean
+# clock arrival, which the timer measures on the wires that it holds when the
+# constraints are read. The constraints are then read again on the new wires,
+# as sign-off reads its constraints after its parasitics, and the wires once
+# more, since a load that the constraints set reaches only wires read after
+# it. Read before the wires, the mean arrival at FF came out 7.7 ps late, and
+# the flow read hold at the quantizer's inputs that much better than sign-off
+# (run hold_release12).
 proc read_parasitics {kind spef} {
-  if {$kind ne "extracted"} {
-    estimate_parasitics -$kind
-    return
+  if {$kind eq "extracted"} {
+    extract_parasitics -ext_model_file $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
   }
-  extract_parasitics -ext_model_file $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {slow fast} { read_spef -corner $corner $spef }
+  load_parasitics $kind $spef
+  if {$::clock_tree_built} {
+    read_constraints
+    load_parasitics $kind $spef
+  }
+}
+
+proc load_parasitics {kind spef} {
+  if {$kind in {extracted spef}} {
+    foreach corner {slow fast} { read_spef -corner $corner $spef }
+  } else {
+    estimate_parasitics -$kind
+  }
 }
 
 proc save_stage {name} {

@@ -42,7 +42,12 @@ set_wire_rc -clock -layers $env(FLOW_CLOCK_WIRE_LAYERS)
 # macro within 15 ps of the registers that write it. Taking the pins off and
 # hanging them on the register tree afterwards left them up to 28 ps late and
 # cost 1,500 more hold buffers (run clock_tree_first).
+# The tile store's stage and read gates and the scan reader's ring and head
+# gates each clock about 260 registers across the core height. Each such gate
+# is copied into the regions of its registers, so that its branch stays
+# local and routing adds little to its skew.
 clock_tree_synthesis \
+  -clone_clock_gates \
   -buf_list $env(FLOW_CTS_BUFFERS) \
   -root_buf $env(FLOW_CTS_ROOT_BUFFER) \
   -no_inverters \
@@ -58,7 +63,7 @@ clock_tree_synthesis \
 # arrival at the registers, so they are read again.
 set env(FLOW_CLOCK_TREE_BUILT) 1
 read_constraints
-estimate_parasitics -placement
+read_parasitics placement {}
 
 repair_design
 repair_timing -setup_margin $env(FLOW_SETUP_MARGIN) -hold_margin $env(FLOW_HOLD_MARGIN)

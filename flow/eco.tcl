@@ -19,7 +19,9 @@ set block [ord::get_db_block]
 # ============================================================================
 
 # The routed stage's reports give the slack and limit violations on its
-# extracted wires. With none left, the routed database passes unchanged.
+# extracted wires. Hold counts as violated below the ECO margin. With none
+# left, the routed database passes unchanged.
+set hold_margin_ps $env(FLOW_ECO_HOLD_MARGIN)
 set violations {}
 foreach report $env(FLOW_ECO_REPORTS) {
   set stream [open $report]
@@ -31,7 +33,8 @@ foreach report $env(FLOW_ECO_REPORTS) {
   foreach name {setup_wns_ps hold_wns_ps hold_slow_ps max_slew_violations max_capacitance_violations} {
     if {![dict exists $figures $name]} { error "eco: $report gives no $name" }
     set value [dict get $figures $name]
-    if {[string match *_ps $name] ? $value < 0 : $value > 0} { lappend violations "[file tail $report] $name $value" }
+    set floor [expr {[string match hold_* $name] ? $hold_margin_ps : 0}]
+    if {[string match *_ps $name] ? $value < $floor : $value > 0} { lappend violations "[file tail $report] $name $value" }
   }
 }
 if {![llength $violations]} {
@@ -43,7 +46,7 @@ puts "eco: to repair: [join $violations {; }]"
 
 # The wires come from the routed stage's own extraction. Extracting here
 # would drop the router's patches from the database that is saved.
-foreach corner {slow fast} { read_spef -corner $corner $env(FLOW_ECO_SPEF) }
+read_parasitics spef $env(FLOW_ECO_SPEF)
 
 # ============================================================================
 # Repair

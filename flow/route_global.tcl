@@ -28,7 +28,7 @@ set_global_routing_layer_adjustment $env(FLOW_MIN_LAYER)-$env(FLOW_MAX_LAYER) $e
 # ============================================================================
 
 global_route -congestion_report_file $env(FLOW_OUT)/congestion.rpt -verbose
-estimate_parasitics -global_routing
+read_parasitics global_routing {}
 
 # ============================================================================
 # Repair on routed wires
@@ -41,7 +41,7 @@ repair_design
 repair_timing -setup_margin $env(FLOW_SETUP_MARGIN) -hold_margin $env(FLOW_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
-estimate_parasitics -global_routing
+read_parasitics global_routing {}
 
 # ============================================================================
 # Antennas

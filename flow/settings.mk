@@ -55,9 +55,8 @@ REMAINDER_LANES   ?=
 # ============================================================================
 
 UTILIZATION       := 0.51
-# Both revisions' ceiling in the outline fixed at base RTL freeze, which was
-# sized for the base at 51 %
-UTILIZATION_MAX_base  := 0.56
+# The base is held to the target, the final revision to its ceiling in the
+# outline fixed at base RTL freeze.
 UTILIZATION_MAX_final := 0.56
 UTILIZATION_MAX   := $(UTILIZATION_MAX_$(REVISION))
 ASPECT            := 2.0
@@ -113,23 +112,19 @@ PHYSICAL_CELLS    := TAPCELL_ASAP7_75t_R
 # ============================================================================
 
 # Tree buffers are LVT, whose shorter insertion delay leaves less for the
-# derates to spread. Skew is bounded well inside the port registers' 55 ps.
-# The final revision's tree leaves out BUFx4, whose leaves under the large
-# gates of the tile store and scan reader gained 4 to 7 ps each in routing,
-# and its bound allows for the 20 ps that routing adds. The base keeps its
-# signed-off tree, which the same change cost 21 ps of setup (run
-# clock_skew_final).
-CTS_BUFFERS_base     := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-CTS_BUFFERS_final    := BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-CTS_BUFFERS          := $(CTS_BUFFERS_$(REVISION))
+# derates to spread. BUFx4 is left out, since its leaves under the large
+# gated branches gained 4 to 7 ps each in routing, and the bound allows for
+# the 20 ps that routing adds (run clock_skew_final).
+CTS_BUFFERS          := BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 CTS_ROOT_BUFFER      := BUFx16f_ASAP7_75t_L
-CTS_MAX_SKEW_base    := 30
-CTS_MAX_SKEW_final   := 10
-CTS_MAX_SKEW         := $(CTS_MAX_SKEW_$(REVISION))
+CTS_MAX_SKEW         := 10
 CTS_CLUSTER_SIZE     := 20
 CTS_CLUSTER_DIAMETER := 25
 CLOCK_WIRE_LAYERS    := M4 M5
-SETUP_MARGIN         := 0
+# Repairs after the tree and on the global routes aim 30 ps above the
+# uncertainty, since the routed tree moved single register pairs of the
+# level unit's Rice chain by 20 ps against each other (run clock_release12).
+SETUP_MARGIN         := 30
 HOLD_MARGIN          := 5
 
 # ============================================================================
@@ -141,7 +136,9 @@ ROUTE_ADJUSTMENT     := 0.25
 # Detailed routing starts only from a global route within this setup slack,
 # about 5% of the period.
 ROUTE_MIN_SLACK      := -55
+# The routed database is repaired to this hold slack at FF, in ps. Sign-off's
+# own extraction read hold up to 1 ps below the flow's (run hold_release12).
+ECO_HOLD_MARGIN      := 6
 # Each threshold flavour has its own fillers, so that implants stay whole.
-ECO_HOLD_MARGIN      := 0
 FILL_CELLS           := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
                         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
