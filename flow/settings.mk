@@ -112,12 +112,19 @@ PHYSICAL_CELLS    := TAPCELL_ASAP7_75t_R
 # ============================================================================
 
 # Tree buffers are LVT, whose shorter insertion delay leaves less for the
-# derates to spread. BUFx4 is left out, since its leaves under the large
-# gated branches gained 4 to 7 ps each in routing, and the bound allows for
-# the 20 ps that routing adds (run clock_skew_final).
-CTS_BUFFERS          := BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# derates to spread. The final revision's tree leaves out BUFx4, whose leaves
+# under the large gated branches gained 4 to 7 ps each in routing, and its
+# bound allows for the 20 ps that routing adds (run clock_skew_final). The
+# same tree took the base revision's skew from 51 to 37 ps but cost it
+# 1.1 mW of clock power, so the base keeps BUFx4 and the 30 ps bound (run
+# clock_release12).
+CTS_BUFFERS_base     := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+CTS_BUFFERS_final    := BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+CTS_BUFFERS          := $(CTS_BUFFERS_$(REVISION))
 CTS_ROOT_BUFFER      := BUFx16f_ASAP7_75t_L
-CTS_MAX_SKEW         := 10
+CTS_MAX_SKEW_base    := 30
+CTS_MAX_SKEW_final   := 10
+CTS_MAX_SKEW         := $(CTS_MAX_SKEW_$(REVISION))
 CTS_CLUSTER_SIZE     := 20
 CTS_CLUSTER_DIAMETER := 25
 CLOCK_WIRE_LAYERS    := M4 M5
@@ -137,7 +144,8 @@ ROUTE_ADJUSTMENT     := 0.25
 # about 5% of the period.
 ROUTE_MIN_SLACK      := -55
 # The routed database is repaired to this hold slack at FF, in ps. Sign-off's
-# own extraction read hold up to 1 ps below the flow's (run hold_release12).
+# own extraction read hold up to 5.5 ps below the flow's at the macros'
+# inputs, and up to 3.5 ps below it elsewhere (run hold_release12).
 ECO_HOLD_MARGIN      := 6
 # Each threshold flavour has its own fillers, so that implants stay whole.
 FILL_CELLS           := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
