@@ -85,8 +85,8 @@ Channel rows        1,991 um2    5.454 x (3 x 93.696 + 84.0)
 
 .. figure:: images/placed.png
 
-   The first placement, drawn by ``make picture`` from the placed DEF. The
-   supply grid is hidden.
+   The base revision's placement, drawn by ``make picture`` from the placed
+   DEF, with the standard cells in grey. The supply grid is hidden.
 
 The channels therefore hold about a sixth of the rows. The first placement
 filled them to 44 to 58% and put 6,406 um2 of the 7,370 um2 of placed cells in
@@ -198,26 +198,30 @@ bumps and the chip's grid (specification section 7.1).
 =============
 
 The tree is built by ``flow/cts.tcl`` on the detailed placement. It starts at
-``clk`` on the west edge and reaches 9,354 scan flip-flops, 7,201 of them
-behind the 230 clock gates, and the 18 SRAM macros. It uses LVT buffers only
-(BUFx4 to BUFx16f, a BUFx16f at the root, no inverters), because their
-shorter insertion delay leaves less delay for the 5% derates to spread.
-Leaves drive at most 20 sinks within 25 um. The skew bound given to the
-builder is 30 ps, well inside the port registers' bound of 55 ps (5% of the
-period about the mean arrival). Clock wires are estimated with the
-resistance and capacitance of M4 and M5, the layers that the router gives
-clock trunks (M4 to M7), in place of the platform's clock estimate of about
-51 ohm/um. The builder balances the branches behind the clock gates against
-the free ones.
+``clk`` on the west edge and reaches 10,161 scan flip-flops in the base
+revision, 8,774 of them behind the 294 clock gates of the RTL, and the 18 SRAM
+macros. It uses LVT buffers only (BUFx4 to BUFx16f, a BUFx16f at the root,
+no inverters), because their shorter insertion delay leaves less delay for
+the 5% derates to spread. Leaves drive at most 20 sinks within 25 um. The
+skew bound given to the builder is 30 ps, well inside the port registers'
+bound of 55 ps (5% of the period about the mean arrival). Clock wires are
+estimated with the resistance and capacitance of M4 and M5, the layers that
+the router gives clock trunks (M4 to M7), in place of the platform's clock
+estimate of about 51 ohm/um. The builder balances the branches behind the
+clock gates against the free ones.
 
-The final revision's tree leaves out BUFx4 and is built to a bound of
-10 ps. Its larger logic brought the builder's own skew to its bound of
-30 ps, and routing then added about 20 ps under the large gates of the tile
-store and scan reader, whose BUFx4 leaves gained 4 to 7 ps each. With the
-change its skew at sign-off fell from 50.6 to 29.8 ps and its setup slack rose
-from +31.7 to +57.5 ps. The base revision keeps the settings above, since
-the same change cost it 21 ps of setup and 615 hold buffers without lowering
-its skew of 36.6 ps (``runs/clock_skew_final.rst``).
+The final revision's tree leaves out BUFx4 and is built to a bound of 10 ps,
+because BUFx4 leaves under the large gated branches gained 4 to 7 ps each in
+routing (``runs/clock_skew_final.rst``). The same tree took the base's skew
+from 51 to 37 ps but cost it 1.1 mW of clock power, more than the base's
+power allows (``runs/clock_release12.rst``).
+
+The builder copies each clock gate into the regions of its registers, so
+that a gate that clocks a 256-bit word across the core height becomes several
+gates, each with a local branch. The base's 282 gates became 651. The largest
+branches, of the tile store's staging and read registers, still stand in the
+narrow channels between the macro columns, and routing adds most of the
+remaining skew along them (``runs/clock_release12.rst``).
 
 The SRAM clock pins stay on the clock net while the tree is built. The
 builder gives each macro a buffer of its own and balances it with the
@@ -233,36 +237,36 @@ port registers up to 46 ps from the mean.
 
 After the tree the constraints are read again with ``clock_tree_built`` set,
 so that the port delays count from the mean clock arrival at the registers.
-Setup and hold are then repaired at the slow and fast corners together, with
-a hold margin of 5 ps. ``scan_en`` is left free in the flow, so that the shift
-paths get their hold repair. The macros hold their inputs for 50 ps, more
-than a register's clock-to-output of about 40 ps at the fast corner, so most
-of the hold buffers sit on the write data of the tile store.
+They are read after the wires, as sign-off reads them, because the mean
+arrival moves with the wires (``runs/hold_release12.rst``). Setup and hold are
+then repaired at the slow and fast corners together, setup to 30 ps above
+the uncertainty and hold to a margin of 5 ps, again on the global routes, and
+hold once more on the routed database where it falls under 6 ps at FF.
+``scan_en`` is left free in the flow, so that the shift paths get their hold
+repair. The macros hold their inputs for 50 ps, more than a register's
+clock-to-output of about 40 ps at the fast corner, so many of the hold
+buffers sit on the write data of the tile store.
 
 The tree is measured by ``flow/clock_report.tcl`` (``make cts`` on estimated
 wires, ``make final`` on extracted ones), from the rising arrival at each
 register clock pin, midway between early and late, as the sign-off port-skew
-check takes it. The figures of the routed and extracted base revision are
-given below. A macro's lag is its clock arrival less the mean arrival of the
-registers that write it.
+check takes it. The figures of the routed and extracted base revision of
+release 1.2 are given below. A macro's lead is the mean arrival of the
+registers that write it less its own clock arrival.
 
 ================================= ============= ============= =================
 Figure                            SS            FF            Note
 ================================= ============= ============= =================
-Insertion delay, mean             286.4 ps      174.0 ps      9,354 registers
-Insertion delay, min to max       269 to 304 ps 163 to 186 ps
-Skew, all registers               35.3 ps       22.5 ps
-Mean behind gates, free           286.7, 285.6  174.0, 174.0  gated balanced
-Port registers, worst offset      16.6 ps       9.0 ps        410, bound 55 ps
-Macro lag behind its writers      -19.6 to 6.8  -11.6 to 2.7  18 macros
+Insertion delay, mean             278.5 ps      167.7 ps      10,161 registers
+Insertion delay, min to max       268 to 305 ps 159 to 180 ps
+Skew, all registers               37.0 ps       20.5 ps
+Mean behind gates, free           279.0, 276.3  167.7, 167.7  gated balanced
+Port registers, worst offset      19.7 ps       7.6 ps        411, bound 55 ps
+Macro lead over its writers       -4.8 to 12.0  -6.6 to 6.2   18 macros
 ================================= ============= ============= =================
 
-Before routing, with estimated wires, the skew was 24.2 ps at SS and 23.4 ps
-at FF, and the port registers lay within 13.7 ps of the mean. The sign-off
-clock check of the same layout read 289.5 ps of mean insertion delay at SS,
-32.5 ps of skew, 15.5 ps of port-register offset and 31.6 ps of clock slew
-at TT, against its limit of 60 ps (``runs/signoff_second.rst``). The repair
-after the tree added 2,622 hold buffers.
+The sign-off figures of the release layouts are given in
+``runs/release12.rst``.
 
 7. Scan chains
 ==============
@@ -282,9 +286,11 @@ kit's scan flop has QN only, so every chain inverts at each stage.
 ``scripts/floorplan_check.py`` holds the placed design and the flow's
 settings to this floorplan: starting utilization, outline, macro places and
 orientations, pin edges facing channels, bank rows, keep-outs, pin sides and
-order, chains and routing layers. ``make ci-floorplan`` runs it on the global
-placement, and ``make check-floorplan`` on the detailed placement, where the
-cells are held to the keep-outs too.
+order, chains and routing layers. It holds the base revision's starting
+utilization to 51% within half a point, and the final revision's to its
+ceiling of 56%. ``make ci-floorplan`` runs it on the global placement, and
+``make check-floorplan`` on the detailed placement, where the cells are held
+to the keep-outs too.
 
 ``scripts/release_floorplan.py`` holds a routed layout to the floorplan of
 release 1.0, so that a new layout keeps the released outline, pins, macro

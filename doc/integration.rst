@@ -155,9 +155,8 @@ The block has one clock pin, ``clk``, which carries ``core_clk`` (1.111 ns)
 in the functional mode and ``scan_clk`` (10 ns) in scan shift. The clock tree
 lies inside the block and starts at ``clk``. It reaches every flip-flop, the
 clock gates and the 18 SRAM macros (section 6 of ``doc/floorplan.rst``).
-The mean insertion delay at SS is given in the run records (about 275 ps in
-the base revision and 300 ps in the final, whose tree is built to a tighter
-skew bound, ``runs/clock_skew_final.rst``).
+The mean insertion delay at SS is given in the run records (about 280 ps in
+the base revision and 290 ps in the final, ``runs/clock_release12.rst``).
 
 The port budgets of the specification count from the mean clock arrival at
 the port registers, not from ``clk``. The written SDC files express this by
@@ -181,10 +180,10 @@ table.
 ============================= =========== ================ ================ ================
 Figure                        Revision    SS               FF               TT
 ============================= =========== ================ ================ ================
-Clock tree path, min to max   base        238.7 to 289.2   150.3 to 180.9   183.4 to 220.0
-Clock tree path, min to max   final       246.6 to 295.4   156.7 to 186.8   189.6 to 224.8
-Clock to output               base        372.4 to 660.6   213.6 to 372.1   271.0 to 477.6
-Clock to output               final       383.7 to 661.2   221.8 to 360.9   280.0 to 468.4
+Clock tree path, min to max   base        232.2 to 283.9   145.0 to 172.6   176.7 to 212.1
+Clock tree path, min to max   final       234.7 to 288.0   148.2 to 177.1   180.6 to 215.3
+Clock to output               base        363.5 to 614.5   208.8 to 344.7   264.7 to 444.3
+Clock to output               final       372.9 to 618.8   218.0 to 360.0   273.4 to 454.6
 ============================= =========== ================ ================ ================
 
 All figures are in ps. Every data input needs hold after the edge at ``clk``,

@@ -66,6 +66,11 @@ shared               reset synchronizer and tree, clock-gate and SRAM         1,
                      wrappers
 ==================== ======================================================= ======
 
+Release 1.2 synthesizes to 41,369 cells in the base revision and 44,379 in the
+final revision, about 12% under the planning estimates of 47,000 and 51,000,
+from higher synthesis effort and registers held inverted where the kit's
+flip-flops would need an inverter a bit (run ``area_release12``).
+
 2.1 Unit interfaces
 -------------------
 
@@ -340,7 +345,9 @@ because the deeper merge queue and the CU sequencer's chunk FIFO add about
 520 um2 of synthesized cell area, and both workloads take the same cycles at
 four lanes as at six in both revisions (run ``throughput_release11``). The
 base then synthesizes to 46,629 cells and 6,776 um2 (release 1.0: 45,893
-cells, 6,533 um2).
+cells, 6,533 um2). Release 1.2 synthesizes at high effort and holds some
+registers inverted (section 9), and the base synthesizes to 41,369 cells and
+6,460 um2 (run ``area_release12``).
 
 9. Base RTL freeze
 ==================
@@ -383,6 +390,19 @@ Commit  Change and reason                                Record
         six, to keep the final revision's starting       throughput_release11
         utilization at most 56%. Cells 46,629, starting
         utilization 53.5%.
+447c7d6 Release 1.2. The tile store's staging words and  runs/area_release12
+        nonzero flags, the scan reader's ring and head
+        levels and the level unit's output chunk are
+        held inverted, because the kit's flip-flops have
+        only an inverted output and each such register
+        needed an inverter a bit (the base's starting
+        utilization was 53.5% against 51%). Cells
+        42,457, starting utilization 51.4%.
+96f09d0 Release 1.2. Clock gates on the tile store's     runs/area_release12
+        nonzero flags, one for each macro's 64 flags     runs/clock_release12
+        (the flags drew 0.83 mW clocked every cycle,
+        and the base's power had risen to 98.8 mW).
+        Cells 41,369, starting utilization 51.2%.
 ======= ================================================ =====================
 
 10. Final revision

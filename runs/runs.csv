@@ -52,3 +52,16 @@ final_slack_11,afa64f0,sign-off --only slack,28.9,0.0,2.9,-,-,-,0.5524,release11
 record_final_11,afa64f0,sign-off --record,28.9,0.0,2.9,0,0,8966.5,0.5524,release11.rst,SIGNOFF PASS with figures recorded; skew 32.4 ps; power 98.6 mW over the range-extension phase
 release_base_11,d1d0e72,sign-off --release,31.2,0.0,5.4,0,0,8625.3,0.5345,release11.rst,SIGNOFF PASS under --release from a clean clone beside the lock; figures equal to record_base_11; 4 of 4 faults caught; release floorplan check and manifest pass
 release_final_11,d1d0e72,sign-off --release,28.9,0.0,2.9,0,0,8966.5,0.5524,release11.rst,SIGNOFF PASS under --release from a clean clone beside the lock; figures equal to record_final_11; 7 of 7 faults caught; frozen floorplan and manifest pass
+area_synthesis_trials,8fe4de6,synthesis,-,-,-,-,-,-,0.5137,area_release12.rst,uncommitted trials of synthesis effort and registers held inverted; 7517.0 -> 7224.7 um2 of scan-counted cells; writing the macros from the port register gave 0.4938 and was not taken
+clock_trial_clone_gates,8fe4de6,detailed route,43.6,0.0,9.4,0,-,8270.4,0.5165,clock_release12.rst,uncommitted trial: clock gates copied by region; base skew at SS 46.6 ps on the flow's extracted database
+clock_trial_no_bufx4,8fe4de6,detailed route,59.3,0.0,9.7,0,-,8355.7,0.5165,clock_release12.rst,uncommitted trial: as above with no BUFx4 and a 10 ps bound; base skew 40.4 ps; final 30.6 ps with setup +52.8
+clock_trial_small_clusters,8fe4de6,detailed route,21.8,0.0,7.3,0,-,8542.0,0.5165,clock_release12.rst,uncommitted trial: clusters of 12 sinks within 12 um; skew 41.3 ps; not kept
+slack_base_b,447c7d6,sign-off --only slack,58.5,0.0,2.9,-,-,8313.6,0.5137,hold_release12.rst,flow read hold +9.5 ps where sign-off read +2.9 ps at the coefficient port registers; led to the constraints being read after the wires
+flow_final_c,b42baa3,detailed route,17.1,0.0,9.3,0,-,8801.5,0.5409,clock_release12.rst,final revision with the hold fix and no setup aim: Rice chain launched 40 ps late against its capture; led to the 30 ps setup aim
+hold_eco_margin6,d1d0e72,sign-off --only slack,28.9,0.0,3.0,-,-,-,0.5524,hold_release12.rst,release 1.1's final database without its listed buffers through the changed report and ECO stages at a 6 ps margin: 775 hold buffers and PASS; a 0 ps margin failed at -1.99 ps
+slack_base_d,b42baa3,sign-off --only slack,87.4,0.0,7.3,-,-,8307.8,0.5137,hold_release12.rst,base layout of the release flow; no ECO needed
+slack_final_d,b42baa3,sign-off --only slack,67.3,0.0,9.9,-,-,8805.9,0.5409,hold_release12.rst,final layout of the release flow; no ECO needed
+record_base_12a,acee7d0,sign-off --record,87.4,0.0,7.3,0,0,8307.8,0.5137,clock_release12.rst,SIGNOFF PASS (30 passed) with the final revision's tree in the base; power 98.8 mW against 97.8 in release 1.1; superseded
+clock_power_trials,acee7d0,detailed route,67.6,0.0,9.4,0,-,8301.3,0.5137,clock_release12.rst,three base trees compared by clock power; BUFx4 with the 30 ps bound 4.18 mW against 4.95 for the 10 ps tree; taken for the base with the nonzero flags gated
+record_base_12,936044c,sign-off --record --only size placement routing power slack,78.0,0.0,12.2,0,-,8332.2,0.5120,release12.rst,figures that moved written to runs/signoff.csv; power 96.96 mW
+record_final_12,936044c,sign-off --record --only size placement routing power slack,87.2,0.0,9.6,0,-,8862.0,0.5383,release12.rst,figures that moved written to runs/signoff.csv; power 97.80 mW
