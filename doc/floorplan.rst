@@ -218,10 +218,11 @@ power allows (``runs/clock_release12.rst``).
 
 The builder copies each clock gate into the regions of its registers, so
 that a gate that clocks a 256-bit word across the core height becomes several
-gates, each with a local branch. The base's 282 gates became 651. The largest
-branches, of the tile store's staging and read registers, still stand in the
-narrow channels between the macro columns, and routing adds most of the
-remaining skew along them (``runs/clock_release12.rst``).
+gates, each with a local branch. The base's 294 gates became 593 and the
+final's 305 became 732. The largest branches, of the tile store's staging and
+read registers, still stand in the narrow channels between the macro
+columns, and routing adds most of the remaining skew along them
+(``runs/clock_release12.rst``).
 
 The SRAM clock pins stay on the clock net while the tree is built. The
 builder gives each macro a buffer of its own and balances it with the
@@ -257,12 +258,12 @@ registers that write it less its own clock arrival.
 ================================= ============= ============= =================
 Figure                            SS            FF            Note
 ================================= ============= ============= =================
-Insertion delay, mean             278.5 ps      167.7 ps      10,161 registers
-Insertion delay, min to max       268 to 305 ps 159 to 180 ps
-Skew, all registers               37.0 ps       20.5 ps
-Mean behind gates, free           279.0, 276.3  167.7, 167.7  gated balanced
-Port registers, worst offset      19.7 ps       7.6 ps        411, bound 55 ps
-Macro lead over its writers       -4.8 to 12.0  -6.6 to 6.2   18 macros
+Insertion delay, mean             287.6 ps      173.7 ps      10,161 registers
+Insertion delay, min to max       273 to 314 ps 164 to 186 ps
+Skew, all registers               41.4 ps       22.7 ps
+Mean behind gates, free           287.6, 287.8  173.6, 174.0  gated balanced
+Port registers, worst offset      15.0 ps       12.3 ps       411, bound 55 ps
+Macro lead over its writers       1.5 to 22.9   0.9 to 13.8   18 macros
 ================================= ============= ============= =================
 
 The sign-off figures of the release layouts are given in

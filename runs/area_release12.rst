@@ -3,9 +3,9 @@
 .. Area recovery of release 1.2
 .. ----------------------------------------------------------------------------
 
-=============================================
+===================================================
 Run area_release12: area recovery of both revisions
-=============================================
+===================================================
 
 Release 1.1 took the base revision's starting utilization from 51.3% to
 53.45% of the free core, against the specification's 51% for the base in the
@@ -26,24 +26,22 @@ inverter counts as a flop inverter where a flop's output drives it or it
 drives a flop's data pin. The standard-cell area of the three releases by
 unit is given below, with the flops of each unit.
 
-=================== ===== ======== ===== ======== ===== ========
-Base revision        1.0            1.1            1.2
-------------------- -------------- -------------- --------------
-Unit                Flops Area     Flops Area     Flops Area
-=================== ===== ======== ===== ======== ===== ========
-tile_store          2,622  1,479.3 2,622  1,479.3 2,622  1,384.7
-level_unit          1,571  1,786.7 1,431  1,425.7 1,431  1,354.1
-context_file        1,698  1,316.9 1,698  1,314.2 1,698  1,310.0
-bin_merge             714    663.7 1,245  1,028.4 1,245  1,020.1
-scan_reader         1,390    886.1 1,390    942.2 1,390    873.7
-cu_sequencer          552    479.2   940    704.0   940    685.6
-significance_unit     430    393.4   430    412.6   430    363.8
-record_store          290    148.2   290    147.9   290    147.4
-bin_output            104     55.3   104     55.1   104     53.7
-reset and ports        11      7.6    11      7.6    11      7.6
-total               9,382  7,216.5 10,161 7,517.0 10,161 7,200.6
-Starting utilization       51.31%         53.45%         51.20%
-=================== ===== ======== ===== ======== ===== ========
+====================  =========  ========  =========  ========  =========  ========
+Base unit             Flops 1.0  Area 1.0  Flops 1.1  Area 1.1  Flops 1.2  Area 1.2
+====================  =========  ========  =========  ========  =========  ========
+tile_store                2,622   1,479.3      2,622   1,479.3      2,622   1,384.7
+level_unit                1,571   1,786.7      1,431   1,425.7      1,431   1,354.1
+context_file              1,698   1,316.9      1,698   1,314.2      1,698   1,310.0
+bin_merge                   714     663.7      1,245   1,028.4      1,245   1,020.1
+scan_reader               1,390     886.1      1,390     942.2      1,390     873.7
+cu_sequencer                552     479.2        940     704.0        940     685.6
+significance_unit           430     393.4        430     412.6        430     363.8
+record_store                290     148.2        290     147.9        290     147.4
+bin_output                  104      55.3        104      55.1        104      53.7
+reset and ports              11       7.6         11       7.6         11       7.6
+total                     9,382   7,216.5     10,161   7,517.0     10,161   7,200.6
+Starting utilization               51.31%               53.45%               51.20%
+====================  =========  ========  =========  ========  =========  ========
 
 Release 1.1 added 531 flops to the bin merge (its queue from 48 to 96 slots of
 11 bits) and 388 to the CU sequencer (four middle entries of its chunk FIFO,
@@ -51,40 +49,36 @@ Release 1.1 added 531 flops to the bin merge (its queue from 48 to 96 slots of
 361 um2 out of the level unit with the change from six remainder lanes to
 four. The same table for the final revision follows.
 
-=================== ===== ======== ===== ======== ===== ========
-Final revision       1.0            1.1            1.2
-------------------- -------------- -------------- --------------
-Unit                Flops Area     Flops Area     Flops Area
-=================== ===== ======== ===== ======== ===== ========
-tile_store          2,622  1,477.0 2,622  1,478.1 2,622  1,372.7
-level_unit          1,631  1,968.5 1,490  1,563.8 1,490  1,503.3
-context_file        1,752  1,359.1 1,752  1,355.4 1,752  1,344.2
-bin_merge             714    661.8 1,245  1,025.5 1,245  1,023.8
-scan_reader         1,462    975.9 1,462    976.3 1,462  1,008.4
-cu_sequencer          572    494.8   960    716.3   960    696.4
-significance_unit     435    438.0   435    435.5   435    404.6
-record_store          308    156.1   308    156.3   308    155.6
-bin_output            104     55.2   104     55.1   104     53.8
-reset and ports        11      7.6    11      7.6    11      7.6
-total               9,611  7,593.9 10,389 7,769.8 10,389 7,570.4
-Starting utilization       54.00%         55.24%         53.83%
-=================== ===== ======== ===== ======== ===== ========
+====================  =========  ========  =========  ========  =========  ========
+Final unit            Flops 1.0  Area 1.0  Flops 1.1  Area 1.1  Flops 1.2  Area 1.2
+====================  =========  ========  =========  ========  =========  ========
+tile_store                2,622   1,477.0      2,622   1,478.1      2,622   1,372.7
+level_unit                1,631   1,968.5      1,490   1,563.8      1,490   1,503.3
+context_file              1,752   1,359.1      1,752   1,355.4      1,752   1,344.2
+bin_merge                   714     661.8      1,245   1,025.5      1,245   1,023.8
+scan_reader               1,462     975.9      1,462     976.3      1,462   1,008.4
+cu_sequencer                572     494.8        960     716.3        960     696.4
+significance_unit           435     438.0        435     435.5        435     404.6
+record_store                308     156.1        308     156.3        308     155.6
+bin_output                  104      55.2        104      55.1        104      53.8
+reset and ports              11       7.6         11       7.6         11       7.6
+total                     9,611   7,593.9     10,389   7,769.8     10,389   7,570.4
+Starting utilization               54.00%               55.24%               53.83%
+====================  =========  ========  =========  ========  =========  ========
 
 By cell class, the base revision's area is given below.
 
-================ ====== ======== ====== ======== ====== ========
-Class             1.0             1.1             1.2
----------------- --------------- --------------- ---------------
-                 Cells  Area     Cells  Area     Cells  Area
-================ ====== ======== ====== ======== ====== ========
-flops             9,382  3,420.1 10,161  3,704.2 10,161  3,704.2
-flop inverters    4,908    217.2  4,873    215.9  3,197    142.6
-other inverters   3,126    139.0  3,005    133.8  2,053     91.7
-AO and OA cells  19,495  2,496.9 19,823  2,530.9 18,409  2,448.1
-clock gates         230     60.4    282     74.0    294     77.2
-buffers             124     23.4    101     20.1     74     14.7
-other logic       8,628    859.5  8,384    838.2  7,163    722.2
-================ ====== ======== ====== ======== ====== ========
+===============  =========  ========  =========  ========  =========  ========
+Class            Cells 1.0  Area 1.0  Cells 1.1  Area 1.1  Cells 1.2  Area 1.2
+===============  =========  ========  =========  ========  =========  ========
+flops                9,382   3,420.1     10,161   3,704.2     10,161   3,704.2
+flop inverters       4,908     217.2      4,873     215.9      3,197     142.6
+other inverters      3,126     139.0      3,005     133.8      2,053      91.7
+AO and OA cells     19,495   2,496.9     19,823   2,530.9     18,409   2,448.1
+clock gates            230      60.4        282      74.0        294      77.2
+buffers                124      23.4        101      20.1         74      14.7
+other logic          8,628     859.5      8,384     838.2      7,163     722.2
+===============  =========  ========  =========  ========  =========  ========
 
 The scan flops are half the area, and they are the function's own: the
 96-slot queue, the four middle entries, the context states and the tile
@@ -114,7 +108,10 @@ store's 256-bit words. The leads were judged as follows.
   straight from the port register removes 798 flops and 533 um2, which takes
   the base to 49.4% (49.7% at the synthesis effort of 1.1), below the
   target's tolerance, so it was not taken.
-- Synthesis ran at its medium effort.
+- Synthesis ran at its medium effort, where its high effort builds at medium
+  too and keeps the better netlist. Its goal of area gave the same netlist,
+  and the kit's small cells (``*xp*``), which the flow bars for their pin
+  access, would have taken the base far under the target (section 2).
 
 2. Changes
 ==========
@@ -163,8 +160,8 @@ Three middle entries in place of four          -        -      -             ben
 The changes kept are these.
 
 1. Synthesis builds at high effort, which also builds at medium and keeps the
-   better netlist (``tools/``, run of ``synthesize``). It took 159 um2 from the
-   base on release 1.1's sources.
+   better netlist (``tools/synth.tcl``). It took 159 um2 from the base on
+   release 1.1's sources.
 2. The tile store's three staging registers hold the coefficient word
    inverted. The port register's inverted output then feeds them, and their
    inverted outputs feed the macro pins, with no inverter in between.

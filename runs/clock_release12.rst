@@ -3,9 +3,9 @@
 .. Clock skew of release 1.2 and tree trials
 .. ----------------------------------------------------------------------------
 
-================================================
+============================================
 Run clock_release12: clock skew at its cause
-================================================
+============================================
 
 Release 1.1 signed off with a clock skew of 53.9 ps (base) and 32.4 ps
 (final) at SS, against the tree's own target of 30 ps, and the base's skew had
@@ -119,8 +119,23 @@ clock power stayed within 0.1 mW of release 1.1's by the same measure (4.60
 against 4.66 mW). The tile store's nonzero flags, which drew 0.83 mW clocked
 every cycle, were given clock gates as well (run ``area_release12``).
 
-4. Release figures
-==================
+4. Release trees
+================
 
-The sign-off figures of the release layouts are given in
+The release layouts take tree A in the base and the final revision's own
+tree, both with the gates copied. On the flow's extracted routed databases
+they measured as below, and their sign-off figures are given in
 ``runs/release12.rst``.
+
+========== ===== ===== ========= ====== ====== ======
+Revision   Skew  Skew  Insertion Setup  Hold   Gate
+           SS    FF    mean SS   slack  slack  copies
+========== ===== ===== ========= ====== ====== ======
+base       41.4  22.7  287.6     +61.1  +12.6  299
+final      44.7  28.7  313.9     +76.3  +9.5   427
+========== ===== ===== ========= ====== ====== ======
+
+The final revision's skew on the flow's database was 30.6, 39.3, 42.0 and
+44.7 ps over four builds of this release with the same tree settings, from
+small changes of the netlist and of the repairs, so its figure is not steady
+to better than about 15 ps. Neither revision meets the tree's own target of 30 ps.

@@ -99,11 +99,14 @@ margin of 0 the same stages added 232 buffers and sign-off failed at
 3. Release figures
 ==================
 
-On the layouts of this release, the flow read hold at FF as +8.1 ps (base)
-and +10.7 ps (final), and sign-off's slack check on the same layouts gave
-+7.3 and +9.9 ps, so the routed databases needed no ECO. Setup at sign-off
-was +87.4 and +67.3 ps. The hold buffers of both releases are compared by
-cause in ``runs/record_tables_12.rst``.
+On the base layout of this release, the routed database read +5.8 ps of hold
+at FF in the flow, under the new margin, so the ECO stage repaired it and
+routed 899 nets again. The flow then read +12.6 ps, and sign-off +12.2 ps.
+The final revision's routed database read +9.5 ps and needed no ECO, and
+sign-off read +9.6 ps. Setup at sign-off was +78.0 ps (base) and +87.2 ps
+(final), from the record runs ``record_base_12`` and ``record_final_12``. The
+hold buffers of both releases are compared by cause in
+``runs/release12.rst``.
 
 4. Open
 =======
