@@ -320,22 +320,22 @@ below.
 ======================== ========== ===========
 Part                     Base, mW   Final, mW
 ======================== ========== ===========
-Clock tree and gates     3.43       4.06
-Registers                3.98       4.07
-Logic                    2.53       2.60
-Standard cells           9.94       10.73
+Clock tree and gates     3.53       4.18
+Registers                3.17       3.23
+Logic                    2.36       2.48
+Standard cells           9.05       9.89
 SRAM macros              42.00      42.00
-Block                    51.94      52.73
+Block                    51.05      51.89
 ======================== ========== ===========
 
-The figures come from the record runs of release 1.1 (``runs/release11.rst``).
+The figures come from the release runs of release 1.2 (``runs/release12.rst``).
 The standard cells' figure is the sign-off power less the macro power of its
 instance table (``power/instances.tsv``). The chip carries two instances, so
-the binarizers take about 104 mW together in the base revision and 105 mW
+the binarizers take about 102 mW together in the base revision and 104 mW
 in the final. The hold buffers are part of the
-logic figure and take about 0.1 mW in either revision.
+logic figure and take about 0.07 mW in either revision.
 
-The sign-off power of record (97.8 mW in the base and 98.6 mW in the final)
+The sign-off power of record (97.0 mW in the base and 97.8 mW in the final)
 charges every macro
 its Liberty power of about 2.55 mW as well as the specification's figure, so
 it is 45.9 mW above this budget. The static drop of record is computed at

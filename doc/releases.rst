@@ -7,7 +7,104 @@
 Binarizer releases
 ==================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 is commit e9e5bea. It holds both revisions in release 1.0's
+outline, pins, pin order, macro placement and power grid with no change of
+function: every unit and macro keeps its size, the level unit keeps four
+Rice remainder lanes, and both workloads' phases keep their cycles. It brings
+the base revision back to the specification's 51% starting utilization,
+which release 1.1 had left at 53.5%, and makes the flow's hold repair agree
+with sign-off (``runs/area_release12.rst``, ``runs/hold_release12.rst``,
+``runs/clock_release12.rst``).
+
+1.1 Changes
+-----------
+
+The changes from release 1.1 are listed below.
+
+=============================== ===============================================
+Part                            Change
+=============================== ===============================================
+Synthesis                       high effort, which also builds at medium and
+                                keeps the better netlist
+Tile store                      staging words held inverted; nonzero flags
+                                held as zero flags, with a clock gate for
+                                each macro's 64 flags
+Scan reader                     ring and head levels held inverted
+Level unit                      output chunk held inverted
+Floorplan check                 the base held to 51% within half a point
+                                again, the final to its ceiling of 56%
+Flow constraints                read again once the wires are in, so that the
+                                port delays count from the mean clock arrival
+                                on those wires, as at sign-off
+Flow repairs                    setup aimed 30 ps above the uncertainty; the
+                                ECO stage repairs hold at FF up to 6 ps
+Clock tree                      clock gates copied into their registers'
+                                regions; each revision keeps its tree settings
+Placement picture               draws the standard cells
+=============================== ===============================================
+
+1.2 Sign-off
+------------
+
+Both revisions were signed off with ``--record`` for the figures that moved,
+then built from a clean checkout of commit e9e5bea with an empty build folder
+beside the lock of the specification's limits and signed off by one command
+with ``--release``, the base first. The runs ended as below
+(``runs/release12.rst``).
+
+::
+
+   SIGNOFF PASS binarizer-base: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS binarizer-final: 32 passed; not applicable: antenna, levels
+
+Every own check that ``make signoff`` runs after the sign-off command passed
+in both runs, the base's release floorplan check against release 1.0, the
+final's frozen floorplan against the base and both manifests among them.
+
+1.3 Figures
+-----------
+
+The main figures of the release runs are given below beside those of
+release 1.1. The README gives the full table of targets.
+
+==================================== ============ ============ ============ ============
+Figure                               Base 1.1     Base 1.2     Final 1.1    Final 1.2
+==================================== ============ ============ ============ ============
+Cells after synthesis                46,629       41,351       48,643       44,361
+Starting utilization                 53.5%        51.2%        55.2%        53.8%
+Cell area, placed and routed         8,625 um2    8,332 um2    8,966 um2    8,862 um2
+Setup slack, every corner            +31.2 ps     +78.0 ps     +28.9 ps     +87.2 ps
+Hold slack, every corner             +5.4 ps      +12.2 ps     +2.9 ps      +9.6 ps
+Hold buffers                         5,583        4,983        4,958        5,672
+Clock skew, SS                       53.9 ps      38.5 ps      32.4 ps      43.4 ps
+Port-register offset, SS             21.6 ps      15.2 ps      6.6 ps       22.7 ps
+Static IR drop, worst rail           1.65%        1.64%        1.64%        1.67%
+Power, sign-off (estimate)           97.8 mW      97.0 mW      98.6 mW      97.8 mW
+Power, macros at specification's     51.9 mW      51.1 mW      52.7 mW      51.9 mW
+Workload, 4x4 phase, cycles          58,378       58,378       55,281       55,281
+==================================== ============ ============ ============ ============
+
+1.4 Open items
+--------------
+
+Release 1.2 leaves open the items of section 4 of the README. The clock skew
+of both revisions stays over the tree's own target of 30 ps after three
+attempts at its cause (``runs/clock_release12.rst``). The final revision's
+skew (43.4 ps against 32.4 ps) and static drop (1.67% against 1.64%) are
+higher than in release 1.1, so its drop misses the aim that no figure gets
+worse, though it stays within the block's 2% share.
+
+1.5 Rebuilding release 1.1
+--------------------------
+
+Release 1.1 stays buildable from commit d1d0e72, whose sources, views and
+manifests are those of that release: ``git checkout d1d0e72`` and then the
+two commands of section 3.5.
+
+2. Release 1.1
 ==============
 
 Release 1.1 is commit d1d0e72. It holds both revisions in release 1.0's
@@ -19,7 +116,7 @@ holds allow 55,287, and the base RTL lost the same cycles on such streams
 (``runs/throughput_final.rst``). Release 1.1 removes those losses
 (``runs/throughput_release11.rst``, specification sections 2.3, 8 and 9).
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes from release 1.0 are listed below.
@@ -44,7 +141,7 @@ Checks                          the base layout is held to release 1.0's
                                 (``make check-release-floorplan``)
 =============================== ===============================================
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 Each revision was built from a clean checkout of commit d1d0e72 with an empty
@@ -60,7 +157,7 @@ Every own check that ``make signoff`` runs after the sign-off command passed
 in both runs, the release floorplan check of the base and the manifests
 among them.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The main figures of the release runs are given below beside those of
@@ -83,7 +180,7 @@ Power, macros at specification's     51.4 mW      51.9 mW      51.5 mW      52.7
 Context-coded bins at the coder port 1,800.2 M/s  1,800.2 M/s  1,800.2 M/s  1,800.2 M/s
 ==================================== ============ ============ ============ ============
 
-1.4 Open items
+2.4 Open items
 --------------
 
 Release 1.1 leaves open the items of section 4 of the README. The rate is
@@ -91,14 +188,14 @@ held to its bound on the two workloads' streams alone, the base's starting
 utilization is 53.5% against the 51% at which the outline was fixed, and the
 setup slack of both revisions is lower than in release 1.0.
 
-1.5 Rebuilding release 1.0
+2.5 Rebuilding release 1.0
 --------------------------
 
 Release 1.0 stays buildable from commit 3b81103, whose sources, views and
 manifests are those of that release: ``git checkout 3b81103`` and then the
-two commands of section 2.5.
+two commands of section 3.5.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 is commit 3b81103. It holds both revisions of the block in one
@@ -118,7 +215,7 @@ final     the base sources with            ``signoff/binarizer.toml``     releas
                                            ``binarizer-final.toml``
 ========= ================================ ============================== ==============
 
-2.1 Sign-off
+3.1 Sign-off
 ------------
 
 The two release runs ended as below (``runs/release.rst``).
@@ -134,7 +231,7 @@ synthesized, placed and routed netlists, the scan flush of the placed and
 routed netlists, the SLVT share, the floorplan check, for the final revision
 the frozen floorplan against the base, and the release manifest.
 
-2.2 Hand-off
+3.2 Hand-off
 ------------
 
 The hand-off of each revision is listed below. The views that are not
@@ -159,7 +256,7 @@ Run records                     ``runs/``
 Integration notes               ``doc/integration.rst``
 =============================== ============================================
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The main figures of the release runs are given below. The README gives the
@@ -178,7 +275,7 @@ Cells after synthesis                45,893             49,273
 Context-coded bins at the coder port 1,800.2 M/s        1,800.2 M/s
 ==================================== ================== ===================
 
-2.4 Open items
+3.4 Open items
 --------------
 
 Release 1.0 leaves open the items of section 4 of the README. The main one
@@ -186,7 +283,7 @@ is the sustained beat rate on streams of 4x4 blocks, which falls about 22%
 short of a beat a cycle in the final revision's range-extension workload
 (``runs/throughput_final.rst``).
 
-2.5 Rebuilding a revision
+3.5 Rebuilding a revision
 -------------------------
 
 A revision is rebuilt and checked against its manifest from a clean

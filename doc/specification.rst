@@ -208,7 +208,9 @@ Context snapshot fakeram7_64x28    1     four 7-bit states a word
 The writer fills one bank while the reader drains the other, and each store
 switches banks at CTU boundaries, so no bank is read and written together.
 The nonzero flags (384 a bank) are registers set from the written data and
-cleared when the bank is released.
+cleared when the bank is released. Each macro's 64 flags have a clock gate,
+open only in reset, on a release of their bank and on a write to their
+macro.
 
 The line-store word of a CTU column holds, for the bottom row of the last CTU
 coded in that column, the CU depth and cu_skip_flag of each 8x8 position,

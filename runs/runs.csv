@@ -65,3 +65,5 @@ record_base_12a,acee7d0,sign-off --record,87.4,0.0,7.3,0,0,8307.8,0.5137,clock_r
 clock_power_trials,acee7d0,detailed route,67.6,0.0,9.4,0,-,8301.3,0.5137,clock_release12.rst,three base trees compared by clock power; BUFx4 with the 30 ps bound 4.18 mW against 4.95 for the 10 ps tree; taken for the base with the nonzero flags gated
 record_base_12,936044c,sign-off --record --only size placement routing power slack,78.0,0.0,12.2,0,-,8332.2,0.5120,release12.rst,figures that moved written to runs/signoff.csv; power 96.96 mW
 record_final_12,936044c,sign-off --record --only size placement routing power slack,87.2,0.0,9.6,0,-,8862.0,0.5383,release12.rst,figures that moved written to runs/signoff.csv; power 97.80 mW
+release_base_12,e9e5bea,sign-off --release,78.0,0.0,12.2,0,0,8332.2,0.5120,release12.rst,SIGNOFF PASS under --release from a clean clone beside the lock (31 passed); record 19 of 19; 4 of 4 faults caught; skew 38.5 ps; power 97.0 mW; drop 1.64%; all own checks pass
+release_final_12,e9e5bea,sign-off --release,87.2,0.0,9.6,0,0,8862.0,0.5383,release12.rst,SIGNOFF PASS under --release from a clean clone beside the lock (32 passed); record 19 of 19; 7 of 7 faults caught; skew 43.4 ps; power 97.8 mW; drop 1.67% (release 1.1: 1.64%); all own checks pass
