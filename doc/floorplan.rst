@@ -194,6 +194,19 @@ The block's own drop adds to the chip's, so the limit of 3% is shared with
 the top level: 2% for the block from the bump points down, and 1% for the
 bumps and the chip's grid (specification section 7.1).
 
+The M5 straps over the rows stand every 5.4 um in the open core, so a point
+of a rail there lies at most 2.7 um from a feed on either side. Each of the
+four channels between the macro columns holds a single strap, so each of its
+rows is fed at one point, and a cell at the far end of such a rail draws its
+current through up to 3.4 um of M1 and M2 followpin, about 95 ohm. The clock
+drivers draw 16 to 27 uW each, against about 1 uW for a register, and in
+the first layouts of release 1.2 the worst VDD drop stood at a leaf buffer
+2.85 um from the east channel's feed. After the tree is built, each clock
+driver whose rail acts as more than 1.5 um of resistance to the grid is
+moved to the nearest feed of its rail before legalization (``flow/cts.tcl``,
+run ``drop_release12``), which took the drop from 1.64% to 1.48% in the base
+revision and from 1.67% to 1.49% in the final.
+
 6. Clock tree
 =============
 

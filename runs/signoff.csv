@@ -3,33 +3,33 @@ binarizer-base,bench_ctx_mbins_per_s,1800.2
 binarizer-base,bench_cycles,79599
 binarizer-base,bench_phase2_from_ns,23586
 binarizer-base,bench_phase2_to_ns,88442.8
-binarizer-base,cell_area_um2,8332.22
+binarizer-base,cell_area_um2,8343.32
 binarizer-base,core_area_um2,35995.9
 binarizer-base,die_area_um2,36872.8
 binarizer-base,excepted_endpoints,4
 binarizer-base,exceptions,6
-binarizer-base,hold_slack_ns,0.012215
+binarizer-base,hold_slack_ns,0.011202
 binarizer-base,max_delays_ns,0.5
 binarizer-base,period_ns,1.111
-binarizer-base,power_mw,96.9598
-binarizer-base,setup_slack_ns,0.078037
+binarizer-base,power_mw,97.0213
+binarizer-base,setup_slack_ns,0.08306
 binarizer-base,synth_cells,41351
 binarizer-base,timed_endpoints,49152
-binarizer-base,wire_length_um,639413
+binarizer-base,wire_length_um,640228
 binarizer-final,bench_ctx_mbins_per_s,1800.2
 binarizer-final,bench_cycles,76502
 binarizer-final,bench_phase2_from_ns,23586
 binarizer-final,bench_phase2_to_ns,85002.1
-binarizer-final,cell_area_um2,8861.99
+binarizer-final,cell_area_um2,8817.12
 binarizer-final,core_area_um2,35995.9
 binarizer-final,die_area_um2,36872.8
 binarizer-final,excepted_endpoints,4
 binarizer-final,exceptions,6
-binarizer-final,hold_slack_ns,0.009643
+binarizer-final,hold_slack_ns,0.008223
 binarizer-final,max_delays_ns,0.5
 binarizer-final,period_ns,1.111
-binarizer-final,power_mw,97.7993
-binarizer-final,setup_slack_ns,0.087152
+binarizer-final,power_mw,97.7949
+binarizer-final,setup_slack_ns,0.084422
 binarizer-final,synth_cells,44361
 binarizer-final,timed_endpoints,49380
-binarizer-final,wire_length_um,649333
+binarizer-final,wire_length_um,641484
