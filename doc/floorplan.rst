@@ -265,18 +265,18 @@ The tree is measured by ``flow/clock_report.tcl`` (``make cts`` on estimated
 wires, ``make final`` on extracted ones), from the rising arrival at each
 register clock pin, midway between early and late, as the sign-off port-skew
 check takes it. The figures of the routed and extracted base revision of
-release 1.2 are given below. A macro's lead is the mean arrival of the
+release 1.2 (commit b2b3be0) are given below. A macro's lead is the mean arrival of the
 registers that write it less its own clock arrival.
 
 ================================= ============= ============= =================
 Figure                            SS            FF            Note
 ================================= ============= ============= =================
-Insertion delay, mean             287.6 ps      173.7 ps      10,161 registers
-Insertion delay, min to max       273 to 314 ps 164 to 186 ps
-Skew, all registers               41.4 ps       22.7 ps
-Mean behind gates, free           287.6, 287.8  173.6, 174.0  gated balanced
-Port registers, worst offset      15.0 ps       12.3 ps       411, bound 55 ps
-Macro lead over its writers       1.5 to 22.9   0.9 to 13.8   18 macros
+Insertion delay, mean             284.4 ps      171.1 ps      10,161 registers
+Insertion delay, min to max       270 to 312 ps 161 to 188 ps
+Skew, all registers               42.7 ps       26.5 ps
+Mean behind gates, free           284.4, 284.4  171.0, 171.7  gated balanced
+Port registers, worst offset      18.7 ps       16.2 ps       411, bound 55 ps
+Macro lead over its writers       1.2 to 26.0   0.3 to 16.0   18 macros
 ================================= ============= ============= =================
 
 The sign-off figures of the release layouts are given in

@@ -141,8 +141,8 @@ The figures of record are given below.
 ========= ============================ ============== ======================
 Revision  Run                          Worst rail     Share used
 ========= ============================ ============== ======================
-base      ``record_base_11``           11.6 mV, 1.65% 83% of 2.0%
-final     ``record_final_11``          11.5 mV, 1.64% 82% of 2.0%
+base      ``release_base_12b``         10.3 mV, 1.48% 74% of 2.0%
+final     ``release_final_12b``        10.4 mV, 1.49% 75% of 2.0%
 ========= ============================ ============== ======================
 
 Both rest on typical-only SRAM views and are estimates. The final
@@ -155,8 +155,8 @@ The block has one clock pin, ``clk``, which carries ``core_clk`` (1.111 ns)
 in the functional mode and ``scan_clk`` (10 ns) in scan shift. The clock tree
 lies inside the block and starts at ``clk``. It reaches every flip-flop, the
 clock gates and the 18 SRAM macros (section 6 of ``doc/floorplan.rst``).
-The mean insertion delay at SS is given in the run records (about 280 ps in
-the base revision and 290 ps in the final, ``runs/clock_release12.rst``).
+The mean insertion delay at SS is given in the run records (290 ps in the
+base revision and 315 ps in the final at sign-off, ``runs/release12.rst``).
 
 The port budgets of the specification count from the mean clock arrival at
 the port registers, not from ``clk``. The written SDC files express this by
@@ -175,15 +175,16 @@ hold arcs and their minimum period include the block's 5% derates and the
 the corner's plain delays, so the top derates them as its own cells. The
 figures of the committed views of each revision (``views/REVISION/``) are
 given below, at zero input transition and the least output load of each
-table.
+table, from the rising clock edge's tree paths and both edges of the
+outputs.
 
 ============================= =========== ================ ================ ================
 Figure                        Revision    SS               FF               TT
 ============================= =========== ================ ================ ================
-Clock tree path, min to max   base        232.2 to 283.9   145.0 to 172.6   176.7 to 212.1
-Clock tree path, min to max   final       234.7 to 288.0   148.2 to 177.1   180.6 to 215.3
-Clock to output               base        363.5 to 614.5   208.8 to 344.7   264.7 to 444.3
-Clock to output               final       372.9 to 618.8   218.0 to 360.0   273.4 to 454.6
+Clock tree path, min to max   base        230.1 to 286.5   145.2 to 180.7   175.6 to 216.0
+Clock tree path, min to max   final       254.9 to 317.8   162.8 to 200.9   195.9 to 243.0
+Clock to output               base        368.0 to 669.8   213.8 to 369.4   269.8 to 476.7
+Clock to output               final       385.3 to 670.0   224.9 to 380.5   283.1 to 481.1
 ============================= =========== ================ ================ ================
 
 All figures are in ps. Every data input needs hold after the edge at ``clk``,
@@ -320,20 +321,21 @@ below.
 ======================== ========== ===========
 Part                     Base, mW   Final, mW
 ======================== ========== ===========
-Clock tree and gates     3.53       4.18
+Clock tree and gates     3.54       4.17
 Registers                3.17       3.23
-Logic                    2.36       2.48
-Standard cells           9.05       9.89
+Logic                    2.40       2.48
+Standard cells           9.11       9.89
 SRAM macros              42.00      42.00
-Block                    51.05      51.89
+Block                    51.11      51.89
 ======================== ========== ===========
 
-The figures come from the release runs of release 1.2 (``runs/release12.rst``).
+The figures come from the release runs of release 1.2, commit b2b3be0
+(``runs/release12.rst``).
 The standard cells' figure is the sign-off power less the macro power of its
 instance table (``power/instances.tsv``). The chip carries two instances, so
 the binarizers take about 102 mW together in the base revision and 104 mW
 in the final. The hold buffers are part of the
-logic figure and take about 0.07 mW in either revision.
+logic figure and take 0.074 mW in the base revision and 0.060 mW in the final.
 
 The sign-off power of record (97.0 mW in the base and 97.8 mW in the final)
 charges every macro

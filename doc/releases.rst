@@ -10,14 +10,15 @@ Binarizer releases
 1. Release 1.2
 ==============
 
-Release 1.2 is commit e9e5bea. It holds both revisions in release 1.0's
+Release 1.2 is commit b2b3be0. It holds both revisions in release 1.0's
 outline, pins, pin order, macro placement and power grid with no change of
 function: every unit and macro keeps its size, the level unit keeps four
 Rice remainder lanes, and both workloads' phases keep their cycles. It brings
 the base revision back to the specification's 51% starting utilization,
-which release 1.1 had left at 53.5%, and makes the flow's hold repair agree
-with sign-off (``runs/area_release12.rst``, ``runs/hold_release12.rst``,
-``runs/clock_release12.rst``).
+which release 1.1 had left at 53.5%, makes the flow's hold repair agree
+with sign-off, and lowers the static drop of both revisions
+(``runs/area_release12.rst``, ``runs/hold_release12.rst``,
+``runs/clock_release12.rst``, ``runs/drop_release12.rst``).
 
 1.1 Changes
 -----------
@@ -42,7 +43,9 @@ Flow constraints                read again once the wires are in, so that the
 Flow repairs                    setup aimed 30 ps above the uncertainty; the
                                 ECO stage repairs hold at FF up to 6 ps
 Clock tree                      clock gates copied into their registers'
-                                regions; each revision keeps its tree settings
+                                regions; each revision keeps its tree
+                                settings; clock drivers over 1.5 um of rail
+                                from the grid moved to their rail's feed
 Placement picture               draws the standard cells
 =============================== ===============================================
 
@@ -50,7 +53,7 @@ Placement picture               draws the standard cells
 ------------
 
 Both revisions were signed off with ``--record`` for the figures that moved,
-then built from a clean checkout of commit e9e5bea with an empty build folder
+then built from a clean checkout of commit b2b3be0 with an empty build folder
 beside the lock of the specification's limits and signed off by one command
 with ``--release``, the base first. The runs ended as below
 (``runs/release12.rst``).
@@ -64,6 +67,13 @@ Every own check that ``make signoff`` runs after the sign-off command passed
 in both runs, the base's release floorplan check against release 1.0, the
 final's frozen floorplan against the base and both manifests among them.
 
+An earlier commit, e9e5bea, passed the same release runs, but its final
+revision's static drop was 1.67% against release 1.1's 1.64%. The worst node
+was a clock leaf buffer at the far end of a rail that the grid feeds at one
+point, in the channel between the record store's macro columns. Commit
+b2b3be0 moves such clock drivers onto their rails' feeds, and is the
+release (``runs/drop_release12.rst``).
+
 1.3 Figures
 -----------
 
@@ -75,13 +85,13 @@ Figure                               Base 1.1     Base 1.2     Final 1.1    Fina
 ==================================== ============ ============ ============ ============
 Cells after synthesis                46,629       41,351       48,643       44,361
 Starting utilization                 53.5%        51.2%        55.2%        53.8%
-Cell area, placed and routed         8,625 um2    8,332 um2    8,966 um2    8,862 um2
-Setup slack, every corner            +31.2 ps     +78.0 ps     +28.9 ps     +87.2 ps
-Hold slack, every corner             +5.4 ps      +12.2 ps     +2.9 ps      +9.6 ps
-Hold buffers                         5,583        4,983        4,958        5,672
-Clock skew, SS                       53.9 ps      38.5 ps      32.4 ps      43.4 ps
-Port-register offset, SS             21.6 ps      15.2 ps      6.6 ps       22.7 ps
-Static IR drop, worst rail           1.65%        1.64%        1.64%        1.67%
+Cell area, placed and routed         8,625 um2    8,343 um2    8,966 um2    8,817 um2
+Setup slack, every corner            +31.2 ps     +83.1 ps     +28.9 ps     +84.4 ps
+Hold slack, every corner             +5.4 ps      +11.2 ps     +2.9 ps      +8.2 ps
+Hold buffers                         5,583        5,063        4,958        5,229
+Clock skew, SS                       53.9 ps      40.1 ps      32.4 ps      44.7 ps
+Port-register offset, SS             21.6 ps      19.2 ps      6.6 ps       19.8 ps
+Static IR drop, worst rail           1.65%        1.48%        1.64%        1.49%
 Power, sign-off (estimate)           97.8 mW      97.0 mW      98.6 mW      97.8 mW
 Power, macros at specification's     51.9 mW      51.1 mW      52.7 mW      51.9 mW
 Workload, 4x4 phase, cycles          58,378       58,378       55,281       55,281
@@ -93,9 +103,11 @@ Workload, 4x4 phase, cycles          58,378       58,378       55,281       55,2
 Release 1.2 leaves open the items of section 4 of the README. The clock skew
 of both revisions stays over the tree's own target of 30 ps after three
 attempts at its cause (``runs/clock_release12.rst``). The final revision's
-skew (43.4 ps against 32.4 ps) and static drop (1.67% against 1.64%) are
-higher than in release 1.1, so its drop misses the aim that no figure gets
-worse, though it stays within the block's 2% share.
+skew (44.7 ps against 32.4 ps), port-register offset (19.8 ps against
+6.6 ps) and hold buffers (5,229 against 4,958) are higher than in release
+1.1. None of them is among the figures that the release was to keep from
+getting worse (setup, hold, drop, power, coverage, mutants, faults and the
+workloads' phases), and each of those is equal or better in both revisions.
 
 1.5 Rebuilding release 1.1
 --------------------------

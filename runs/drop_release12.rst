@@ -98,5 +98,24 @@ release 1.1's (setup +31.2 and +28.9 ps, hold +5.4 and +2.9 ps, drop 1.65%
 and 1.64%, power 97.8 and 98.6 mW).
 
 The figures rest on the typical-only SRAM views and the specification's
-macro powers, so they are estimates. The release runs of the new release
-commit are in ``runs/release12.rst``.
+macro powers, so they are estimates. The release runs of commit b2b3be0 are
+in ``runs/release12.rst``.
+
+4. Release runs
+===============
+
+The release runs of commit b2b3be0, whose layouts are byte for byte those
+measured above, gave the same drops. The drop solver's lines from the
+sign-off folders, and the check's verdicts, were::
+
+   binarizer-base  VDD  Worstcase IR drop: 1.03e-02 V   Percentage drop : 1.48 %
+   binarizer-base  VSS  Worstcase IR drop: 1.02e-02 V   Percentage drop : 1.45 %
+   binarizer-final VDD  Worstcase IR drop: 1.01e-02 V   Percentage drop : 1.44 %
+   binarizer-final VSS  Worstcase IR drop: 1.04e-02 V   Percentage drop : 1.49 %
+
+   PASS  ir           2 of 2 items passed, 994 s     (base)
+   PASS  ir           2 of 2 items passed, 1806 s    (final)
+
+The moves cost the clock tree a little: the sign-off skew at SS went from
+38.5 to 40.1 ps in the base and from 43.4 to 44.7 ps in the final, and the
+mean insertion from 290.8 to 289.8 ps and from 317.9 to 314.8 ps.

@@ -66,8 +66,10 @@ clock_power_trials,acee7d0,detailed route,67.6,0.0,9.4,0,-,8301.3,0.5137,clock_r
 record_base_12,936044c,sign-off --record --only size placement routing power slack,78.0,0.0,12.2,0,-,8332.2,0.5120,release12.rst,figures that moved written to runs/signoff.csv; power 96.96 mW
 record_final_12,936044c,sign-off --record --only size placement routing power slack,87.2,0.0,9.6,0,-,8862.0,0.5383,release12.rst,figures that moved written to runs/signoff.csv; power 97.80 mW
 release_base_12,e9e5bea,sign-off --release,78.0,0.0,12.2,0,0,8332.2,0.5120,release12.rst,SIGNOFF PASS under --release from a clean clone beside the lock (31 passed); record 19 of 19; 4 of 4 faults caught; skew 38.5 ps; power 97.0 mW; drop 1.64%; all own checks pass
-release_final_12,e9e5bea,sign-off --release,87.2,0.0,9.6,0,0,8862.0,0.5383,release12.rst,SIGNOFF PASS under --release from a clean clone beside the lock (32 passed); record 19 of 19; 7 of 7 faults caught; skew 43.4 ps; power 97.8 mW; drop 1.67% (release 1.1: 1.64%); all own checks pass
+release_final_12,e9e5bea,sign-off --release,87.2,0.0,9.6,0,0,8862.0,0.5383,release12.rst,SIGNOFF PASS under --release from a clean clone beside the lock (32 passed); record 19 of 19; 7 of 7 faults caught; skew 43.4 ps; power 97.8 mW; drop 1.67% (release 1.1: 1.64%); all own checks pass; not kept as the release
 drop_base_12,d4c3722,sign-off --only power ir slack,83.1,0.0,11.2,-,-,-,0.5120,drop_release12.rst,static drop 1.48% on VDD (1.64% at e9e5bea) and 1.45% on VSS; 131 of 1122 clock drivers moved to the feed of their rail; power 97.02 mW
 drop_final_12,d4c3722,sign-off --only power ir slack,84.4,0.0,8.2,-,-,-,0.5383,drop_release12.rst,static drop 1.44% on VDD (1.67% at e9e5bea) and 1.49% on VSS; 127 of 1178 clock drivers moved to the feed of their rail; power 97.79 mW
 record_base_12b,df3c7dc,sign-off --record --only size placement routing power slack,83.1,0.0,11.2,0,-,8343.3,0.5120,release12.rst,figures that moved with the clock drivers at their feeds written to runs/signoff.csv; power 97.02 mW
 record_final_12b,df3c7dc,sign-off --record --only size placement routing power slack,84.4,0.0,8.2,0,-,8817.1,0.5383,release12.rst,figures that moved with the clock drivers at their feeds written to runs/signoff.csv; power 97.79 mW
+release_base_12b,b2b3be0,sign-off --release,83.1,0.0,11.2,0,0,8343.3,0.5120,release12.rst,SIGNOFF PASS under --release from a clean clone beside the lock (31 passed); record 19 of 19; 4 of 4 faults caught; skew 40.1 ps; power 97.0 mW; drop 1.48%; all own checks pass; release 1.2
+release_final_12b,b2b3be0,sign-off --release,84.4,0.0,8.2,0,0,8817.1,0.5383,release12.rst,SIGNOFF PASS under --release from a clean clone beside the lock (32 passed); record 19 of 19; 7 of 7 faults caught; skew 44.7 ps; power 97.8 mW; drop 1.49%; all own checks pass; release 1.2
