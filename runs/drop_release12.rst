@@ -78,16 +78,16 @@ The flow's layouts of commit d4c3722, with ``signoff run --only
 power,ir,slack`` (runs ``drop_base_12`` and ``drop_final_12``), against the
 release runs of commit e9e5bea:
 
-==================================== ============ ============ ============ ============
-Figure                               Base e9e5bea Base d4c3722 Final e9e5bea Final d4c3722
-==================================== ============ ============ ============ ============
-Static drop, VDD                     1.64%        1.48%        1.67%        1.44%
-Static drop, VSS                     1.45%        1.45%        1.49%        1.49%
-Worst clock driver, VDD              11.48 mV     10.32 mV     11.68 mV     10.05 mV
-Power, workload, TT                  97.0 mW      97.0 mW      97.8 mW      97.8 mW
-Setup slack, every corner            +78.0 ps     +83.1 ps     +87.2 ps     +84.4 ps
-Hold slack, every corner             +12.2 ps     +11.2 ps     +9.6 ps      +8.2 ps
-==================================== ============ ============ ============ ============
+==================================== ============= ============= ============= =============
+Figure                               Base e9e5bea  Base d4c3722  Final e9e5bea Final d4c3722
+==================================== ============= ============= ============= =============
+Static drop, VDD                     1.64%         1.48%         1.67%         1.44%
+Static drop, VSS                     1.45%         1.45%         1.49%         1.49%
+Worst clock driver, VDD              11.48 mV      10.32 mV      11.68 mV      10.05 mV
+Power, workload, TT                  97.0 mW       97.0 mW       97.8 mW       97.8 mW
+Setup slack, every corner            +78.0 ps      +83.1 ps      +87.2 ps      +84.4 ps
+Hold slack, every corner             +12.2 ps      +11.2 ps      +9.6 ps       +8.2 ps
+==================================== ============= ============= ============= =============
 
 The worst rail is now VDD at 1.48% in the base and VSS at 1.49% in the
 final, whose worst VSS node is the context snapshot's pin on the south edge

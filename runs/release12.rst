@@ -3,10 +3,9 @@
 .. Record and release sign-off runs of release 1.2
 .. ----------------------------------------------------------------------------
 
-======================================================================
-Runs record_base_12, record_final_12, their second records and the
-release 1.2 runs
-======================================================================
+=========================================================================
+Runs record_base_12, record_final_12, record_*_12b and the release runs
+=========================================================================
 
 Release 1.2 changed the synthesis, some registers of the RTL, the clock tree
 and the flow's repairs of both revisions (runs ``area_release12``,
