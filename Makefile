@@ -31,9 +31,11 @@ CTS_DB      := $(CTS_DIR)/4_cts.odb
 GLOBAL_ROUTE_DB := $(ROUTE_DIR)/5_1_global.odb
 ROUTE_DB    := $(ROUTE_DIR)/5_2_route.odb
 ECO_DB      := $(ROUTE_DIR)/5_3_eco.odb
+ROUTE_SPEF  := $(ROUTE_DIR)/5_2_route.spef
 FINAL_DIR   := $(FLOW_BUILD)/final
 FINAL_DEF   := $(FINAL_DIR)/$(TOP).def
 FINAL_GDS   := $(FINAL_DIR)/$(TOP).gds
+FINAL_SPEF  := $(FINAL_DIR)/$(TOP).spef
 
 # ============================================================================
 # Layout environment
@@ -234,10 +236,24 @@ $(ROUTE_DB): $(STAMP_DIR)/route
 	FLOW_IN=$(GLOBAL_ROUTE_DB) FLOW_OUT=$(ROUTE_DIR) FLOW_CLOCK_TREE_BUILT=1 FLOW_GATE_REPORT=$(REPORT_DIR)/global_route_func.txt \
 	  $(RUN_LAYOUT) flow/route_detail.tcl > $(ROUTE_DIR)/detail.log 2>&1 || { tail -30 $(ROUTE_DIR)/detail.log; false; }
 
-$(REPORT_DIR)/route_%.txt: $(ROUTE_DB) flow/report_timing.tcl constraints/%.sdc
+# Routed databases are extracted by OpenROAD from their DEF, with the
+# platform's via resistances, as sign-off extracts them. The layout tool's own
+# extraction gave 8% more capacitance and no via resistance, and read hold at
+# the macro inputs up to 5.5 ps better than sign-off (run extraction_release13).
+RUN_EXTRACTION = openroad -no_splash -no_init -threads 1 -exit
+
+$(ROUTE_SPEF): $(ROUTE_DB) flow/extract.tcl
+	FLOW_DEF=$(ROUTE_DIR)/5_2_route.def FLOW_SPEF=$@ \
+	  $(RUN_EXTRACTION) flow/extract.tcl > $(ROUTE_DIR)/extract.log 2>&1 || { tail -30 $(ROUTE_DIR)/extract.log; false; }
+
+$(FINAL_SPEF): $(FINAL_DEF) flow/extract.tcl
+	FLOW_DEF=$(FINAL_DEF) FLOW_SPEF=$@ \
+	  $(RUN_EXTRACTION) flow/extract.tcl > $(FINAL_DIR)/extract.log 2>&1 || { tail -30 $(FINAL_DIR)/extract.log; false; }
+
+$(REPORT_DIR)/route_%.txt: $(ROUTE_SPEF) flow/report_timing.tcl constraints/%.sdc
 	mkdir -p $(REPORT_DIR)
 	FLOW_IN=$(ROUTE_DB) FLOW_SDC=constraints/$*.sdc FLOW_SCAN_EN_FREE=0 FLOW_CLOCK_TREE_BUILT=1 \
-	  FLOW_PARASITICS=extracted FLOW_MODE=$* FLOW_REPORT=$@ \
+	  FLOW_PARASITICS=spef FLOW_SPEF=$(ROUTE_SPEF) FLOW_MODE=$* FLOW_REPORT=$@ \
 	  $(RUN_LAYOUT) flow/report_timing.tcl > $(REPORT_DIR)/route_$*.log 2>&1 || { tail -30 $(REPORT_DIR)/route_$*.log; false; }
 	cat $@
 
@@ -257,7 +273,7 @@ $(STAMP_DIR)/eco: FORCE $(ROUTE_DB) $(ECO_REPORTS)
 
 $(ECO_DB): $(STAMP_DIR)/eco
 	FLOW_IN=$(ROUTE_DB) FLOW_OUT=$(ROUTE_DIR) FLOW_CLOCK_TREE_BUILT=1 \
-	  FLOW_ECO_REPORTS="$(ECO_REPORTS)" FLOW_ECO_SPEF=$(REPORT_DIR)/route_func.txt.spef \
+	  FLOW_ECO_REPORTS="$(ECO_REPORTS)" FLOW_ECO_SPEF=$(ROUTE_SPEF) \
 	  $(RUN_LAYOUT) flow/eco.tcl > $(ROUTE_DIR)/eco.log 2>&1 || { tail -30 $(ROUTE_DIR)/eco.log; false; }
 
 # Listed edits follow the repair, where a revision names a list: each line
@@ -305,16 +321,16 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py --def $(FINAL_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(GDS_CELLS) \
 	  --tech $(GDS_TECH) --allow-empty '$(GDS_EMPTY_OK)' --top $(TOP) --out $@
 
-$(REPORT_DIR)/final_%.txt: $(FINAL_DEF) flow/report_timing.tcl constraints/%.sdc
+$(REPORT_DIR)/final_%.txt: $(FINAL_SPEF) flow/report_timing.tcl constraints/%.sdc
 	mkdir -p $(REPORT_DIR)
 	FLOW_IN=$(FINAL_DIR)/$(TOP).odb FLOW_SDC=constraints/$*.sdc FLOW_SCAN_EN_FREE=0 FLOW_CLOCK_TREE_BUILT=1 \
-	  FLOW_PARASITICS=extracted FLOW_MODE=$* FLOW_REPORT=$@ \
+	  FLOW_PARASITICS=spef FLOW_SPEF=$(FINAL_SPEF) FLOW_MODE=$* FLOW_REPORT=$@ \
 	  $(RUN_LAYOUT) flow/report_timing.tcl > $(REPORT_DIR)/final_$*.log 2>&1 || { tail -30 $(REPORT_DIR)/final_$*.log; false; }
 	cat $@
 
-$(REPORT_DIR)/clock_final.txt: $(FINAL_DEF) flow/clock_report.tcl
+$(REPORT_DIR)/clock_final.txt: $(FINAL_SPEF) flow/clock_report.tcl
 	mkdir -p $(REPORT_DIR)
-	FLOW_IN=$(FINAL_DIR)/$(TOP).odb FLOW_SCAN_EN_FREE=0 FLOW_CLOCK_TREE_BUILT=1 FLOW_PARASITICS=extracted FLOW_REPORT=$@ \
+	FLOW_IN=$(FINAL_DIR)/$(TOP).odb FLOW_SCAN_EN_FREE=0 FLOW_CLOCK_TREE_BUILT=1 FLOW_PARASITICS=spef FLOW_SPEF=$(FINAL_SPEF) FLOW_REPORT=$@ \
 	  $(RUN_LAYOUT) flow/clock_report.tcl > $(REPORT_DIR)/clock_final.log 2>&1 || { tail -30 $(REPORT_DIR)/clock_final.log; false; }
 	cat $@
 

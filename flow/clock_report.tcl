@@ -8,7 +8,8 @@ source [file join [file dirname [info script]] common.tcl]
 read_libraries
 read_db $env(FLOW_IN)
 read_constraints
-read_parasitics $env(FLOW_PARASITICS) $env(FLOW_REPORT).spef
+set parasitics $env(FLOW_PARASITICS)
+read_parasitics $parasitics [expr {$parasitics eq "spef" ? $env(FLOW_SPEF) : ""}]
 
 set block [ord::get_db_block]
 set corners {slow fast}

@@ -21,9 +21,9 @@ proc read_constraints {} {
   if {$::clock_tree_built} { set_wire_rc -clock -layers $::env(FLOW_CLOCK_WIRE_LAYERS) }
 }
 
-# Wire parasitics of a stage: placement, global_routing, extracted (written
-# to the SPEF) or spef (read from it). The kit has one set of extraction
-# rules, so both corners read the same SPEF.
+# Wire parasitics of a stage: placement, global_routing or spef (read from
+# the extraction of a routed DEF, flow/extract.tcl). The kit has one set of
+# extraction rules, so both corners read the same SPEF.
 #
 # Once the tree is built, the port delays count from the registers' mean
 # clock arrival, which the timer measures on the wires that it holds when the
@@ -34,10 +34,6 @@ proc read_constraints {} {
 # the flow read hold at the quantizer's inputs that much better than sign-off
 # (run hold_release12).
 proc read_parasitics {kind spef} {
-  if {$kind eq "extracted"} {
-    extract_parasitics -ext_model_file $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $spef
-  }
   load_parasitics $kind $spef
   if {$::clock_tree_built} {
     read_constraints
@@ -46,7 +42,7 @@ proc read_parasitics {kind spef} {
 }
 
 proc load_parasitics {kind spef} {
-  if {$kind in {extracted spef}} {
+  if {$kind eq "spef"} {
     foreach corner {slow fast} { read_spef -corner $corner $spef }
   } else {
     estimate_parasitics -$kind

@@ -12,7 +12,7 @@ set_routing_layers -signal $env(FLOW_MIN_LAYER)-$env(FLOW_MAX_LAYER)
 
 set report $env(FLOW_REPORT)
 set parasitics [expr {[info exists env(FLOW_PARASITICS)] ? $env(FLOW_PARASITICS) : "placement"}]
-read_parasitics $parasitics $report.spef
+read_parasitics $parasitics [expr {$parasitics eq "spef" ? $env(FLOW_SPEF) : ""}]
 
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $report.setup
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $report.hold

@@ -45,13 +45,18 @@ $(VIEWS_DIR)/$(TOP).v: $(FINAL_DEF)
 # Abstract and parasitics
 # ============================================================================
 
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+$(VIEW_SPEF): $(FINAL_SPEF)
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
 VIEW_STAMP := $(VIEWS_DIR)/stamp
 
 $(VIEW_STAMP): FORCE $(FINAL_DEF)
 	@mkdir -p $(VIEWS_DIR)
 	$(call stamp,$(FINAL_DB) flow/views.tcl $(FLOW_COMMON),$(VIEW_OBSTRUCTED))
 
-$(VIEW_SPEF) $(VIEW_LEF) &: $(VIEW_STAMP)
+$(VIEW_LEF): $(VIEW_STAMP)
 	mkdir -p $(VIEW_WORK)
 	FLOW_IN=$(FINAL_DB) FLOW_OUT=$(VIEWS_DIR) FLOW_VIEW=abstract FLOW_OBSTRUCTED="$(VIEW_OBSTRUCTED)" \
 	  $(RUN_LAYOUT) flow/views.tcl > $(VIEWS_DIR)/abstract.log 2>&1 || { tail -30 $(VIEWS_DIR)/abstract.log; false; }

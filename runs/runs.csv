@@ -73,3 +73,4 @@ record_base_12b,df3c7dc,sign-off --record --only size placement routing power sl
 record_final_12b,df3c7dc,sign-off --record --only size placement routing power slack,84.4,0.0,8.2,0,-,8817.1,0.5383,release12.rst,figures that moved with the clock drivers at their feeds written to runs/signoff.csv; power 97.79 mW
 release_base_12b,b2b3be0,sign-off --release,83.1,0.0,11.2,0,0,8343.3,0.5120,release12.rst,SIGNOFF PASS under --release from a clean clone beside the lock (31 passed); record 19 of 19; 4 of 4 faults caught; skew 40.1 ps; power 97.0 mW; drop 1.48%; all own checks pass; release 1.2
 release_final_12b,b2b3be0,sign-off --release,84.4,0.0,8.2,0,0,8817.1,0.5383,release12.rst,SIGNOFF PASS under --release from a clean clone beside the lock (32 passed); record 19 of 19; 7 of 7 faults caught; skew 44.7 ps; power 97.8 mW; drop 1.49%; all own checks pass; release 1.2
+extraction_release13,e3cb846,sign-off --only logic timing layout,90.1,0.0,11.0,-,-,8432.4,0.5120,extraction_release13.rst,flow extracts routed DEFs with OpenROAD and the platform's via resistances; SPEF equal to sign-off's; five worst hold endpoints within 0.1 ps; 3504 of 3561 macro inputs within 1 ps and the flow at most 0.86 ps optimistic
