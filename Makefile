@@ -77,6 +77,14 @@ export FLOW_ROUTE_ADJUSTMENT    = $(ROUTE_ADJUSTMENT)
 export FLOW_ROUTE_MIN_SLACK     = $(ROUTE_MIN_SLACK)
 export FLOW_FILL_CELLS          = $(FILL_CELLS)
 export FLOW_ECO_HOLD_MARGIN     = $(ECO_HOLD_MARGIN)
+export FLOW_CLOCK_PORT          = $(CLOCK_PORT)
+export FLOW_SPARE_LOWER         = $(SPARE_LOWER)
+export FLOW_SPARE_UPPER         = $(SPARE_UPPER)
+export FLOW_SPARE_PITCH         = $(SPARE_PITCH)
+export FLOW_SPARE_BAND_ROWS     = $(SPARE_BAND_ROWS)
+export FLOW_SPARE_CHANNEL_PITCH = $(SPARE_CHANNEL_PITCH)
+export FLOW_SPARE_MIN_CHANNEL   = $(MIN_CHANNEL)
+export FLOW_SPARE_EXTRA         = $(SPARE_EXTRA)
 
 # ============================================================================
 # Content stamps
@@ -150,7 +158,7 @@ place: $(REPORT_DIR)/place_func.txt $(REPORT_DIR)/place_shift.txt
 global: $(GLOBAL_DB)
 
 $(STAMP_DIR)/stitch: FORCE $(FP_DB)
-	$(call stamp,$(FP_DB) flow/place_stitch.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(FLOW_COMMON),)
+	$(call stamp,$(FP_DB) flow/place_stitch.tcl flow/spares.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(FLOW_COMMON),)
 
 $(STITCH_DB): $(STAMP_DIR)/stitch
 	mkdir -p $(PLACE_DIR)
@@ -449,17 +457,18 @@ $(CI_DIR)/check_%.txt: $(GLOBAL_DB) flow/check_placed.tcl constraints/%.sdc
 # revision is compared with the base revision's database, which is built
 # first. SIGNOFF_FLAGS = --record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_START := $(if $(filter final,$(REVISION)),build/base/final/$(TOP).def)
+SIGNOFF_START_final       := build/base/final/$(TOP).def
+SIGNOFF_START             := $(SIGNOFF_START_$(REVISION))
+
+OWN_CHECKS_base        := checks checks-routed check-floorplan check-release-floorplan spares
+OWN_CHECKS_final       := checks checks-routed check-floorplan check-frozen-floorplan spares
 
 .PHONY: signoff
 signoff: $(FINAL_GDS) check-power-sources $(SIGNOFF_START) views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -D design_json=$(DESIGN_JSON) -j $(SIGNOFF_CORES) \
 	  $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)-$(REVISION) || status=1; \
-	$(MAKE) checks checks-routed || status=1; \
-	$(MAKE) check-floorplan || status=1; \
-	$(if $(filter base,$(REVISION)),$(MAKE) check-release-floorplan || status=1;) \
-	$(if $(filter final,$(REVISION)),$(MAKE) check-frozen-floorplan || status=1;) \
+	for check in $(OWN_CHECKS_$(REVISION)); do $(MAKE) $$check || status=1; done; \
 	$(MAKE) check-manifest || status=1; \
 	exit $$status
 

@@ -294,7 +294,84 @@ two stages of the reset synchronizer are kept next to each other in their
 chain, first stage first, so that the first stage feeds only the second. The
 kit's scan flop has QN only, so every chain inverts at each stage.
 
-8. Checks
+8. Spare cells
+==============
+
+Both revisions carry the same spare cells in the same places, so that a
+change of function after the base layers are made can be built in metal
+alone. They are placed fixed before the first global placement
+(``flow/spares.tcl``), inputs tied low through tie cells of their own group,
+outputs open, and marked so that repair leaves them alone. Each group is two
+rows high and holds the cells below, all RVT like the registers.
+
+========== ===== ========== ===================================================
+Cell       Count Area, um2  Use
+========== ===== ========== ===================================================
+SDFHx1     1     0.3645     register, the scan flip-flop of the chains
+NAND2x1    2     0.1750     two-input gates
+NOR2x1     2     0.1750
+INVx2      2     0.1166     inversions, hold delay
+AOI21x1    1     0.1166     and-or and or-and gates
+OAI21x1    1     0.1166
+AO21x1     1     0.0875
+OA21x2     1     0.1021
+AO22x1     1     0.1312     2:1 multiplexer with an inverter on the select, as
+AOI22x1    1     0.1458     the kit has no multiplexer
+BUFx2      1     0.0729     buffers of two strengths
+BUFx4      1     0.1021
+TIELOx1    2     0.0875     one for each row of the group
+Group      17    1.7934
+========== ===== ========== ===================================================
+
+A spare flip-flop is clocked from ``clk`` like any register, so the tree
+balances it as a sink, and it is stitched into a scan chain with the others.
+A register built from it is therefore scanned with no change of the chains.
+Its D input is tied low, so it holds 0 after the first clock edge, whatever
+its state at power-up.
+
+The groups stand on a grid. The south band holds three rows of groups at a
+pitch of 24 um across the core, 33 groups, and each of the four channels
+between the macro columns holds four groups, evenly down its length. Eight
+more groups stand between the grid points in the south-west and the middle
+of the south band, where the level unit's Rice chain, the significance unit,
+the scan reader's permutation and the CU sequencer place their registers,
+since late changes are most likely there. A grid point under a macro moves to
+the nearest rows that take the whole group. The count and spread are given
+below for the base revision's routed layout (``make spares``).
+
+=============================== ===================== ======================
+Figure                          Value                 Share
+=============================== ===================== ======================
+Groups                          57                    33 band, 16 channel, 8
+                                                      added
+Cells                           969, 57 flip-flops    2.3% of the 41,351
+                                                      synthesized cells,
+                                                      1.8% of the 54,218
+                                                      placed
+Area                            102.2 um2             1.2% of the cell area
+Nearest group, every cell       31.0 um (Manhattan)
+Nearest group, 99% of cells     20.9 um
+=============================== ===================== ======================
+
+A change of a register and a few gates, such as the final revision's implicit
+RDPCM (about one flip-flop and five gates in the CU sequencer), finds one
+group within reach of any cell and two or three near the units above. The
+final revision's own drop added about 3,000 cells and 470 um2 to the base,
+three times the spares' count and four times their area, so a change of that
+size still takes new base layers. The spares are meant for corrections of up
+to a few tens of gates in one place.
+
+The starting utilization of the floorplan check is taken before the spares
+are placed, so it stays the synthesized netlist's. The placed utilization of
+the routed base revision is 59.95% with the spares and 59.22% without them.
+``make spares`` lists every spare of a revision's routed layout with its
+cell, place, orientation and state, free or used, and fails where a spare is
+missing, moved, resized, no longer fixed or not in the plan, and, for the
+final revision, where it stands anywhere else than in the base revision.
+``make test-spares`` fails it on spoilt copies of the global placement
+(``tests/cases/spares``).
+
+9. Checks
 =========
 
 ``scripts/floorplan_check.py`` holds the placed design and the flow's

@@ -10,6 +10,8 @@ read_db $env(FLOW_IN)
 read_constraints
 set_routing_layers -signal $env(FLOW_MIN_LAYER)-$env(FLOW_MAX_LAYER)
 
+source [file join [file dirname [info script]] spares.tcl]
+
 # A quick placement by wire length alone gives the places that the chains
 # follow; the timed placement after stitching starts afresh.
 global_placement -density $env(FLOW_DENSITY)

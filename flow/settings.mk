@@ -106,6 +106,22 @@ MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 MAX_FANOUT        := 24
 PHYSICAL_CELLS    := TAPCELL_ASAP7_75t_R
+CLOCK_PORT        := clk
+
+# Spare cells, placed fixed before global placement, the same in both
+# revisions. A group holds two rows of cells (floorplan document, section 8).
+# Groups stand on a grid over the south band and down the channels between
+# the macro columns, with more where late changes land: the level unit's Rice
+# chain and the significance unit in the south-west, the scan reader's
+# permutation, and the CU sequencer (their register medians in release 1.2).
+SPARE_LOWER          := SDFHx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_R \
+                        AOI21x1_ASAP7_75t_R AO21x1_ASAP7_75t_R AO22x1_ASAP7_75t_R BUFx2_ASAP7_75t_R TIELOx1_ASAP7_75t_R
+SPARE_UPPER          := NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_R OAI21x1_ASAP7_75t_R \
+                        OA21x2_ASAP7_75t_R AOI22x1_ASAP7_75t_R BUFx4_ASAP7_75t_R TIELOx1_ASAP7_75t_R
+SPARE_PITCH          := 24
+SPARE_BAND_ROWS      := 3
+SPARE_CHANNEL_PITCH  := 23.4
+SPARE_EXTRA          := 25,13 49,13 73,13 97,13 25,26 49,26 169,26 193,26
 
 # ============================================================================
 # Clock tree

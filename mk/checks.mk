@@ -193,3 +193,43 @@ test-release-floorplan-check:
 	  grep -qF -- "$$expect" $(RELEASE_CASES_DIR)/$$name.log || { echo "$$name: no fault '$$expect'"; cat $(RELEASE_CASES_DIR)/$$name.log; exit 1; }; \
 	  echo "$$name: failed as expected"; \
 	done
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+.PHONY: spares test-spares
+
+# The metal-only revision keeps the places of its base layers' plan.
+SPARES_PLAN   := $(if $(filter final_metal,$(REVISION)),build/final/place,$(PLACE_DIR))/spares.txt
+SPARES_LIST   := $(FLOW_BUILD)/spares.txt
+SPARES_CASES  := tests/cases/spares
+SPARES_RUN     = $(PYTHON) scripts/spares.py --plan $(SPARES_PLAN)
+# The final revision's spares stand where the base revision's do.
+SPARES_AGAINST = $(if $(filter base,$(REVISION)),,--against build/base/spares.txt)
+
+# Every spare of the routed layout with its cell, place and state, which
+# the metal-only stage reads
+spares: $(SPARES_LIST)
+
+$(SPARES_LIST): FORCE $(FINAL_DEF) $(SPARES_PLAN) scripts/spares.py
+	$(if $(SPARES_AGAINST),$(MAKE) REVISION=base spares)
+	$(SPARES_RUN) --def $(FINAL_DEF) $(SPARES_AGAINST) --out $@.new
+	mv $@.new $@
+
+# The list of the global placement must pass. Each case spoils a copy of
+# that DEF, and the list must fail with the fault that the case expects.
+test-spares: $(GLOBAL_DB) scripts/spares.py
+	rm -rf $(CHECKS_DIR)/spares && mkdir -p $(CHECKS_DIR)/spares
+	$(SPARES_RUN) --def $(PLACE_DIR)/3_2_global.def --out $(CHECKS_DIR)/spares/global.txt
+	for case in $(SPARES_CASES)/*.sed; do \
+	  name=$$(basename $$case .sed); def=$(CHECKS_DIR)/spares/$$name.def; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  test -n "$$expect" || { echo "$$name: the case names no fault"; exit 1; }; \
+	  sed -f $$case $(PLACE_DIR)/3_2_global.def > $$def; \
+	  if cmp -s $$def $(PLACE_DIR)/3_2_global.def; then echo "$$name: the case changed nothing"; exit 1; fi; \
+	  if $(SPARES_RUN) --def $$def --out $(CHECKS_DIR)/spares/$$name.txt > $(CHECKS_DIR)/spares/$$name.log 2>&1; then \
+	    echo "$$name: the list passed a spoilt input"; exit 1; fi; \
+	  grep -qF -- "$$expect" $(CHECKS_DIR)/spares/$$name.log || { echo "$$name: no fault '$$expect'"; cat $(CHECKS_DIR)/spares/$$name.log; exit 1; }; \
+	  echo "$$name: failed as expected"; \
+	done

@@ -73,7 +73,7 @@ signoff-function-final:
 # ============================================================================
 
 CI_STAGES := check-generated test-model test-model-final signoff-function signoff-function-final ci-layout checks test-checks \
-             test-release-floorplan-check
+             test-release-floorplan-check test-spares
 
 .PHONY: ci print-ci-stages
 
