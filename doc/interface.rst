@@ -141,16 +141,25 @@ Bits    Field                                         Note
 8       transform_skip_context_enabled_flag           final revision
 7       transform_skip_rotation_enabled_flag          final revision
 6       explicit_rdpcm_enabled_flag                   final revision
-5:0     reserved
+5       implicit_rdpcm_enabled_flag                   final revision, release
+                                                      1.3 (``final_metal``)
+4:0     reserved
 ======= ============================================= =========================
 
 The block codes with a CTB of 64x64, a minimum CU of 8x8, transform blocks of
 4x4 to 32x32, 4:2:0 chroma, and transform skip on 4x4 blocks only. PCM, CU
 transquant bypass, dependent slice segments, chroma QP offsets and
-cross-component prediction are not used. In the base revision bits 9:6 must
-be zero. In the final revision they may change from one slice to the next,
-although a stream that conforms to ITU-T H.265 keeps them for a whole
-sequence, because the standard carries them in the sequence parameter set.
+cross-component prediction are not used. In the base revision bits 9:5 must
+be zero, and so must bit 5 in release 1.2's final revision. In the final
+revision they may change from one slice to the next, although a stream that
+conforms to ITU-T H.265 keeps them for a whole sequence, because the
+standard carries them in the sequence parameter set. The block takes each
+slice's own flags, so a slice never codes with the flags of another.
+
+The base revision reads bit 5 as a reserved bit and ignores it. A slice
+record with bit 5 set therefore gives the same bins in the base revision as
+one with bit 5 clear, with sign data hiding as bit 50 asks. Release 1.2's
+final revision ignores bit 5 in the same way.
 
 3.3 CTU record (type 2)
 -----------------------
@@ -279,22 +288,52 @@ Bits    Field                          Note
 19:18   scanIdx, luma                  0 diagonal, 1 horizontal, 2 vertical
 17:16   scanIdx, chroma
 15:9    CuQpDeltaVal, signed
-8       explicit_rdpcm_flag, luma      final revision
+8       explicit_rdpcm_flag, luma      final revision; intra CU: luma
+                                       prediction mode is 10 or 26
 7       explicit_rdpcm_dir_flag, luma  final revision
-6       explicit_rdpcm_flag, Cb        final revision
+6       explicit_rdpcm_flag, Cb        final revision; intra CU: chroma
+                                       prediction mode is 10 or 26
 5       explicit_rdpcm_dir_flag, Cb    final revision
-4       explicit_rdpcm_flag, Cr        final revision
+4       explicit_rdpcm_flag, Cr        final revision; intra CU: chroma
+                                       prediction mode is 10 or 26
 3       explicit_rdpcm_dir_flag, Cr    final revision
 2:0     reserved
 ======= ============================== =======================================
 
 Fields of elements that are inferred rather than coded (rqt_root_cbf,
 cbf_luma, split and chroma flags) must hold the inferred value. The explicit
-RDPCM bits (8:3) are read only for a block whose explicit_rdpcm_flag is
-coded in the final revision, and are ignored elsewhere. scanIdx must be the
-one that section 7.4.9.11 of the standard derives. Where sign data
-hiding applies, the quantizer's levels must already carry the parity that
-hides the sign. The level at a block's last position must be nonzero and
+RDPCM bits (8:3) of an inter CU are read only for a block whose
+explicit_rdpcm_flag is coded in the final revision, and are ignored
+elsewhere. scanIdx must be the one that section 7.4.9.11 of the standard
+derives. Where sign data hiding applies, the quantizer's levels must already
+carry the parity that hides the sign.
+
+In an intra CU, bits 8, 6 and 4 tell whether the prediction mode
+(predModeIntra) of the luma, Cb and Cr block is 10 or 26, and bits 7, 5 and
+3 are ignored. The quantizer supplies them as it supplies scanIdx, from the
+modes that it chose. They are read only in the final revision of release 1.3
+(``final_metal``), for a transform-skip block of a slice with
+implicit_rdpcm_enabled_flag set, and are ignored elsewhere. The modes are
+those below.
+
+============== =================================================================
+Block          Prediction mode
+============== =================================================================
+Luma, 2Nx2N    IntraPredModeY of the CU
+Luma, NxN      IntraPredModeY of the block's own partition, so each of the four
+               4x4 blocks of an 8x8 CU has its own bit
+Cb and Cr      IntraPredModeC of section 8.4.3 of the standard (4:2:0), derived
+               from intra_chroma_pred_mode and the luma mode of partition 0
+               (xCb, yCb), also in an NxN CU: mode 4 takes the luma mode, modes
+               0 to 3 take 0, 26, 10 and 1, and 34 where that equals the luma
+               mode
+============== =================================================================
+
+An intra_chroma_pred_mode of 1 (26) with a luma mode of 26 therefore gives
+mode 34 and a bit of 0, and one of 2 (10) with a luma mode of 26 gives mode
+10 and a bit of 1. Bits 6 and 4 are equal in an intra CU, and each TU record
+of the CU carries them, although only the record that carries the chroma
+blocks is read. The level at a block's last position must be nonzero and
 every level after it in scan order must be zero. The block's output for
 records or data that break these rules is not specified.
 

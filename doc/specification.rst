@@ -415,9 +415,10 @@ professional product: persistent Rice adaptation, transform-skip contexts
 with 180-degree rotation of the residual, and explicit RDPCM flags, as
 ITU-T H.265 defines them for its range extensions. Each tool is switched by
 its flag in the slice record (bits 9:6, interface specification section
-3.2). Implicit RDPCM, extended precision, bypass alignment, CU transquant
-bypass and cross-component prediction stay unused, so their flags are 0 in
-the stream that the block describes.
+3.2). Release 1.3 adds implicit RDPCM (bit 5, section 10.8). Extended
+precision, bypass alignment, CU transquant bypass and cross-component
+prediction stay unused, so their flags are 0 in the stream that the block
+describes.
 
 10.1 Transform-skip contexts
 ----------------------------
@@ -593,6 +594,51 @@ the ``final`` revision of ``signoff/binarizer.toml``, with the same limits, a
 ``[frozen]`` table against the base database, and its own targets: about
 51,000 cells and a starting utilization of at most 56%.
 
+10.8 Implicit RDPCM
+-------------------
+
+Release 1.3 adds implicit RDPCM to the final revision. When
+implicit_rdpcm_enabled_flag is set, a block with transform_skip_flag 1 in an
+intra CU whose prediction mode (predModeIntra of its component) is 10 or 26
+has no sign data hiding, so every sign of its groups is coded (section
+7.3.8.11 of the standard, signHidden). This is the only change that the tool
+makes to the bin stream. The residual is summed along rows (mode 10) or
+columns (mode 26) in the quantizer's and the decoder's reconstruction, and
+the levels that the block codes are the quantizer's levels as before. The
+rule is summarized below.
+
+======================================================= ====================
+Block                                                   Sign data hiding
+======================================================= ====================
+Intra CU, transform skip, mode 10 or 26, flag set       off
+Intra CU, transform skip, mode 10 or 26, flag clear     as bit 50
+Intra CU, another mode or no transform skip             as bit 50
+Inter CU, explicit_rdpcm_flag 1                         off (section 10.3)
+Inter CU, explicit_rdpcm_flag 0 or not coded            as bit 50
+======================================================= ====================
+
+The mode is that of the block's component. Each 4x4 luma block of an NxN CU
+has the mode of its own partition. Chroma has the mode that section 8.4.3
+of the standard derives for 4:2:0 from intra_chroma_pred_mode and the luma
+mode of partition 0, with mode 34 in place of 0, 26, 10 or 1 where the luma
+mode equals it. The quantizer supplies one bit a component for an intra CU,
+in TU record bits 8, 6 and 4 (interface specification section 3.7), which
+for an inter CU stay the explicit_rdpcm_flag bits.
+
+The CU sequencer forms the sign-hiding enable of each residual request. It
+holds slice record bit 5 in a register of its own beside the other slice
+flags and clears the enable of a request for which the flag, its intra CU
+flag, the block's transform_skip_flag and the mode bit are all 1. Every
+unit after it already reads that enable per request, so a change of the flag
+from one slice to the next takes effect at the first block of the new slice
+however many blocks are queued. The change is a patch of its own
+(``eco/implicit_rdpcm.patch``), applied after ``eco/final.patch`` to a copy
+of the base sources under ``build/final_metal/src``, so that release 1.2's
+final function (``eco/final.patch`` alone) can still be built. Its revision
+is named ``final_metal`` in ``make`` and in the sign-off configuration,
+because it is to be made in metal only from the spare cells of the final
+revision's layout.
+
 11. Verification
 ================
 
@@ -630,6 +676,34 @@ levels        each StatCoeff class taken to 56 and back to 0, cRiceParam
 The all_skip and reset_a cases are unchanged. The workload plays the base
 workload's dense phase and then the range-extension stream of section 10.6
 in one run, and the bench holds both phases to the sustained-rate bound.
+
+The cases of ``final_metal`` append more for implicit RDPCM (section 10.8),
+listed below. Their 8x8 CUs code transform-skip 4x4 blocks, most of them with
+levels at both ends of the scan, where sign hiding would hide a sign. Their
+intra modes are mostly 10 and 26 and their chroma modes take all five
+values, so that mode 34 replaces 10 and 26. In every intra CU of every case,
+TU record bits 8, 6 and 4 carry the mode bits, which the final revision
+ignores when the flag is clear.
+
+============= =================================================================
+Case          Appended content
+============= =================================================================
+random        a picture of I, P and B slices that draw the five flags, with
+              implicit RDPCM set in the first slice alone
+worst_records an I slice of intra 8x8 CUs, NxN and 2Nx2N, and a P slice of
+              intra CUs and inter CUs of two PUs with explicit RDPCM, both
+              with implicit RDPCM
+slices        six one-CTU slices of I, P and B with implicit RDPCM set, clear,
+              set, set, clear and set, so that the flag changes from one slice
+              to the next in both directions
+============= =================================================================
+
+A stream that conforms to the standard changes the flag only with a new
+sequence parameter set, so the slice-to-slice change is checked on the bench
+against the model alone. The base revision's cases and bench do not change.
+``make test-base-slice-bit5`` runs the base bench on copies of the base cases
+with slice record bit 5 set in every slice record and their beats
+unchanged.
 The model's tests (``tests/model``) check that each case reaches the
 content above, and decode the model's streams with two HEVC decoders
 (section 11.1). ``make test-model-final`` runs them on the patched copy. It
@@ -677,6 +751,15 @@ to 14, the highest values that 16-bit levels reach, and both decoders give
 no message for it. With libde265 1.0.15,
 test_statistics_across_wavefront_rows failed, and it passes with 1.1.3, so
 the tests need that version.
+
+Implicit RDPCM is decoded by both decoders, and both pass its tests. In
+test_implicit_rdpcm, random I, P and B pictures with implicit and explicit
+RDPCM are decoded against their base equivalents, in which each intra
+transform-skip block of mode 10 or 26 is summed along rows or columns. In
+test_implicit_rdpcm_changes_with_the_sequence, three sequences with the flag
+set, clear and set follow one another in one stream, each with its own
+parameter sets and IDR picture. The stream writer refuses a flag that
+differs between the slices of one sequence.
 
 The two decoders do not give the same pictures for every stream. Decoding
 the six random sequences of test_random_sequences with both gave different
