@@ -660,7 +660,7 @@ index 6466739..1b72a10 100644
      """The final revision's workload: an intra picture of rotated blocks and an
      inter picture of RDPCM blocks, each of one prediction mode, so that
 diff --git a/tests/model/test_range_extension.py b/tests/model/test_range_extension.py
-index 64e0a8d..8aaf95f 100644
+index 64e0a8d..05d7ff0 100644
 --- a/tests/model/test_range_extension.py
 +++ b/tests/model/test_range_extension.py
 @@ -18,7 +18,7 @@ from model.bins import BYPASS, INIT, Token, coeff_abs_level_remaining   # noqa:
@@ -777,11 +777,11 @@ index 64e0a8d..8aaf95f 100644
 +
 +
 +def test_nxn_luma_blocks_take_their_own_modes_and_chroma_that_of_partition_0():
-+    blocks, records = implicit_requests([26, 10, 9, 26], chroma_mode=4)
++    blocks, records = implicit_requests([26, 10, 9, 5], chroma_mode=4)
 +    assert [block.component for block in blocks] == [0, 0, 0, 0, 1]
-+    assert [record.explicit_rdpcm_luma for record in records] == [1, 1, 0, 1]
-+    assert [block.implicit_rdpcm for block in blocks] == [1, 1, 0, 1, 1]
-+    # chroma takes partition 0's mode 26 even though partition 2 has 9
++    assert [record.explicit_rdpcm_luma for record in records] == [1, 1, 0, 0]
++    assert [block.implicit_rdpcm for block in blocks] == [1, 1, 0, 0, 1]
++    # chroma, coded with the last block, takes partition 0's mode 26, not the 5 of partition 3
 +    assert records[3].explicit_rdpcm_cb == 1
 +
 +
