@@ -1,10 +1,19 @@
 # ----------------------------------------------------------------------------
 # final.mk
-# Patched sources of the final revision
+# Patched sources of the final revisions
 # ----------------------------------------------------------------------------
 
-FINAL_PATCH       := eco/final.patch
-FINAL_BUILD       := build/final
+# Each patched revision is a copy of the base sources with its patches
+# applied in order. final_metal adds implicit RDPCM to the final revision's
+# function, while the final revision keeps release 1.2's.
+PATCHED_REVISIONS   := final final_metal
+PATCHES_final       := eco/final.patch
+PATCHES_final_metal := eco/final.patch eco/implicit_rdpcm.patch
+
+# With REVISION=base the targets below build the final revision's copy.
+FINAL_REVISION    := $(or $(filter $(PATCHED_REVISIONS),$(REVISION)),final)
+FINAL_PATCH       := $(PATCHES_$(FINAL_REVISION))
+FINAL_BUILD       := build/$(FINAL_REVISION)
 FINAL_SOURCE      := $(FINAL_BUILD)/src
 FINAL_DESIGN_JSON := $(FINAL_BUILD)/design.json
 FINAL_SOURCE_MK   := $(FINAL_BUILD)/source.mk
@@ -27,13 +36,18 @@ $(FINAL_SOURCE_MK): $(FINAL_BUILD)/stamps/source scripts/final_design.py
 	rm -rf $(FINAL_SOURCE) && mkdir -p $(FINAL_SOURCE)/tests
 	cp -r rtl tb model scripts design.json $(FINAL_SOURCE)/
 	cp -r tests/model $(FINAL_SOURCE)/tests/
-	patch -s -p1 -d $(FINAL_SOURCE) < $(FINAL_PATCH)
+	for patch in $(FINAL_PATCH); do patch -s -p1 -d $(FINAL_SOURCE) < $$patch || exit 1; done
 	cd $(FINAL_SOURCE) && $(PYTHON) scripts/gen_cases.py --revision final > gen_cases.log
 	$(PYTHON) scripts/final_design.py --design $(FINAL_SOURCE)/design.json --prefix $(FINAL_SOURCE) --out $(FINAL_DESIGN_JSON)
 	echo "FINAL_SOURCE_FILES := $$(cd $(FINAL_SOURCE) && find . -type f | wc -l)" > $@
 
+# The settings give only the final revision its patched design description.
+ifeq ($(REVISION),final_metal)
+DESIGN_JSON := $(FINAL_DESIGN_JSON)
+endif
+
 # Make builds the copy first and then reads its files list afresh.
-ifeq ($(REVISION),final)
+ifneq ($(filter $(PATCHED_REVISIONS),$(REVISION)),)
 include $(FINAL_SOURCE_MK)
 endif
 
