@@ -9,6 +9,8 @@ design  = "$design_json"
 patience = 3
 
 # The final revision: -D revision=final -D design_json=build/final/design.json
+# The final revision with implicit RDPCM: -D revision=final_metal
+# -D design_json=build/final_metal/design.json
 [vars]
 revision    = "base"
 design_json = "design.json"

@@ -1,0 +1,53 @@
+# ----------------------------------------------------------------------------
+# binarizer-final_metal.toml
+# Sign-off entries of the final revision with implicit RDPCM
+# ----------------------------------------------------------------------------
+
+# [frozen]: the metal-only stage
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# The RTL lives in the patched copy under build/final_metal/src, so each of
+# these faults patches that copy rather than rtl/. The copy of the project
+# leaves out built files over 1 MB unless they are named, and three files
+# of the cases are that large.
+[[fault]]
+name  = "shared_context_stale_final_metal"
+build = "patch -p1 -d build/final_metal/src < tests/faults/shared_context_stale.patch"
+fails = "bench"
+needs = ["build/final_metal/src/tests/cases/all_skip/coef.hex", "build/final_metal/src/tests/cases/wavefront/coef.hex",
+         "build/final_metal/src/tests/cases/workload/beats.hex"]
+
+[[fault]]
+name  = "snapshot_one_beat_late_final_metal"
+build = "patch -p1 -d build/final_metal/src < tests/faults/snapshot_one_beat_late_final.patch"
+fails = "bench"
+needs = ["build/final_metal/src/tests/cases/all_skip/coef.hex", "build/final_metal/src/tests/cases/wavefront/coef.hex",
+         "build/final_metal/src/tests/cases/workload/beats.hex"]
+
+[[fault]]
+name  = "rice_previous_group_final_metal"
+build = "patch -p1 -d build/final_metal/src < tests/faults/rice_previous_group.patch"
+fails = "bench"
+needs = ["build/final_metal/src/tests/cases/all_skip/coef.hex", "build/final_metal/src/tests/cases/wavefront/coef.hex",
+         "build/final_metal/src/tests/cases/workload/beats.hex"]
+
+[[fault]]
+name  = "implicit_rdpcm_ignored"
+build = "patch -p1 -d build/final_metal/src < tests/faults/implicit_rdpcm_ignored.patch"
+fails = "bench"
+needs = ["build/final_metal/src/tests/cases/all_skip/coef.hex", "build/final_metal/src/tests/cases/wavefront/coef.hex",
+         "build/final_metal/src/tests/cases/workload/beats.hex"]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The workload run plays the base stream and then the range-extension stream;
+# power and drop are taken over the second, whose first and last beats the
+# bench prints.
+[power]
+from_ns = "phase2_from_ns"
+to_ns   = "phase2_to_ns"
