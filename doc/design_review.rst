@@ -17,7 +17,11 @@ run that covers it. Findings R11 to R13 were found while the specification
 was written, and R14 onwards in a second reading of the plan. R19 to R22
 are the hazards of the merge change of release 1.1, each answered by bench
 runs whose cycle counts come from a scratch copy of the testbench that reads
-the merge's handshakes (run ``throughput_release11``).
+the merge's handshakes (run ``throughput_release11``). R23 and R27 come from
+the plan review of release 1.3 and concern implicit RDPCM. The same review
+found the NxN CU, the chroma mode derivation, inter CUs with bits 8, 6 and 4
+set and a change of the flag between slices sound, and run
+``implicit_rdpcm`` gives the test of each.
 
 2. Findings
 ===========
@@ -110,4 +114,15 @@ R21   Release 1.1: the coder stalls while an end-of-block  medium   The skips de
 R22   Release 1.1: a reset comes while the merge is in a   medium   Reset clears the merge's mode, token and        Bench run ``reset`` (4 resets with the merge or
       block, its queue holds bins or the CU sequencer's             pointers and the FIFO's counts; the streams     the FIFO busy, at two seeds)
       middle chunks are full                                        restart at a CTU (interface 7)
+R23   Release 1.3: the mode-10-or-26 bits of an intra CU   high     For an intra CU, TU record bits 8, 6 and 4,     Model tests of NxN blocks and of the chroma
+      in the TU record's reserved bits 2:0, which nothing           already registered for explicit_rdpcm_flag and  derivation with mode 34; bench runs
+      reads, so synthesis drops them at the record macros'          ignored for intra CUs, carry the bits, and      ``worst_records`` and ``random`` of
+      read pins and a metal-only change would need about            slice record bit 5 is taken from the record     ``final_metal``; fault
+      13 flip-flops and 40 gates to revive them                     register into one new register (interface 3.7,  ``implicit_rdpcm_ignored`` (run
+                                                                    specification 10.8)                             ``implicit_rdpcm``)
+R27   Release 1.3: implicit_rdpcm_enabled_flag is a        medium   Decoder streams change the flag only with a new Bench run ``slices`` of ``final_metal`` (flag
+      sequence-level flag, so no conforming decoder                 sequence parameter set and IDR picture; the     set, clear, set, set, clear, set); decoder test
+      accepts it changing between slices of one sequence            stream writer refuses a flag that differs       test_implicit_rdpcm_changes_with_the_sequence
+                                                                    between the slices of one sequence; the bench   (run ``implicit_rdpcm``)
+                                                                    checks a change from one slice to the next
 ===== ==================================================== ======== =============================================== ===============================================
