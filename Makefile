@@ -290,7 +290,8 @@ $(ECO_DB): $(STAMP_DIR)/eco
 ECO_LIST_final := eco/final_hold.txt
 ECO_LIST       := $(ECO_LIST_$(REVISION))
 ECO_LIST_DB    := $(ROUTE_DIR)/5_4_eco_list.odb
-ROUTED_DB      := $(if $(ECO_LIST),$(ECO_LIST_DB),$(ECO_DB))
+METAL_DB       := $(ROUTE_DIR)/5_5_metal.odb
+ROUTED_DB      := $(if $(filter final_metal,$(REVISION)),$(METAL_DB),$(if $(ECO_LIST),$(ECO_LIST_DB),$(ECO_DB)))
 
 $(STAMP_DIR)/eco_list: FORCE $(ECO_DB)
 	$(call stamp,$(ECO_DB) $(ECO_LIST) flow/eco_list.tcl $(FLOW_COMMON),)
@@ -351,14 +352,17 @@ $(REPORT_DIR)/clock_final.txt: $(FINAL_SPEF) flow/clock_report.tcl
 BUMP_PITCH  := 50
 BUMP_OFFSET := 25
 BUMP_PAD    := 16
-POWER_SOURCES = $(PYTHON) flow/power_sources.py --def $(FP_DIR)/2_floorplan.def --pitch $(BUMP_PITCH) \
+# The metal-only revision has no floorplan of its own, and its routed DEF
+# holds the grid of its base layers.
+POWER_SOURCES_DEF = $(if $(filter final_metal,$(REVISION)),$(FINAL_DEF),$(FP_DIR)/2_floorplan.def)
+POWER_SOURCES = $(PYTHON) flow/power_sources.py --def $(POWER_SOURCES_DEF) --pitch $(BUMP_PITCH) \
   --offset $(BUMP_OFFSET) --pad $(BUMP_PAD) --generator "flow/power_sources.py (make power-sources)"
 
 .PHONY: power-sources check-power-sources
 power-sources: $(FP_DB)
 	$(POWER_SOURCES) --out signoff/power_sources.toml
 
-check-power-sources: $(FP_DB)
+check-power-sources: $(if $(filter final_metal,$(REVISION)),$(FINAL_DEF),$(FP_DB))
 	$(POWER_SOURCES) --out $(FP_DIR)/power_sources.toml
 	cmp $(FP_DIR)/power_sources.toml signoff/power_sources.toml \
 	  || { echo "signoff/power_sources.toml does not follow the floorplan: run make power-sources"; false; }
@@ -371,10 +375,21 @@ check-power-sources: $(FP_DB)
 picture: doc/images/placed.png
 pictures: doc/images/placed.png doc/images/routed.png doc/images/congestion.png
 
-doc/images/placed.png: $(PLACE_DB) flow/picture.tcl
-	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(PLACE_DIR)/3_3_place.def FLOW_IMAGE=$@ \
-	  openroad -no_splash -exit flow/picture.tcl > $(REPORT_DIR)/picture.log 2>&1 || { tail -20 $(REPORT_DIR)/picture.log; false; }
+MARK_PICTURE = $(KLAYOUT_PYTHON) flow/mark_picture.py --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --tech $(GDS_TECH) --top $(TOP)
+
+# The placement with the spare cells marked
+doc/images/placed.png: $(PLACE_DB) flow/mark_picture.py
+	mkdir -p doc/images $(REPORT_DIR)
+	$(MARK_PICTURE) --def $(PLACE_DIR)/3_3_place.def --cells '^spare_' --out $@ > $(REPORT_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(REPORT_DIR)/picture.log; false; }
+
+# The metal-only change: its spares and the wiring of every net it routed
+# again, around the spares
+doc/images/metal_change.png: $(FINAL_DEF) flow/mark_picture.py
+	mkdir -p doc/images $(REPORT_DIR)
+	$(MARK_PICTURE) --def $(FINAL_DEF) --cells "^($$(awk '{ print $$3 }' $(ROUTE_DIR)/metal_mapping.txt | paste -sd'|'))$$" \
+	  --nets $(ROUTE_DIR)/metal_nets.txt --around 10 --out $@ > $(REPORT_DIR)/picture_metal.log 2>&1 \
+	  || { tail -20 $(REPORT_DIR)/picture_metal.log; false; }
 
 doc/images/routed.png: $(FINAL_DEF) flow/picture.tcl
 	mkdir -p doc/images $(REPORT_DIR)
@@ -458,10 +473,14 @@ $(CI_DIR)/check_%.txt: $(GLOBAL_DB) flow/check_placed.tcl constraints/%.sdc
 # first. SIGNOFF_FLAGS = --record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_START_final       := build/base/final/$(TOP).def
+SIGNOFF_START_final_metal := build/final/final/$(TOP).def
 SIGNOFF_START             := $(SIGNOFF_START_$(REVISION))
 
+# The metal-only revision is checked on its synthesis and its routed
+# layout, since its floorplan and placement are those of its base layers.
 OWN_CHECKS_base        := checks checks-routed check-floorplan check-release-floorplan spares
 OWN_CHECKS_final       := checks checks-routed check-floorplan check-frozen-floorplan spares
+OWN_CHECKS_final_metal := check-reset-rtl check-reset-synth check-vt-synth checks-routed spares
 
 .PHONY: signoff
 signoff: $(FINAL_GDS) check-power-sources $(SIGNOFF_START) views
@@ -486,3 +505,4 @@ include mk/verify.mk
 include mk/final.mk
 include mk/views.mk
 include mk/records.mk
+include mk/metal.mk

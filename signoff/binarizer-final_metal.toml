@@ -3,7 +3,13 @@
 # Sign-off entries of the final revision with implicit RDPCM
 # ----------------------------------------------------------------------------
 
-# [frozen]: the metal-only stage
+# The layout is the final revision's base layers with implicit RDPCM built
+# in metal from their spare cells, so every cell and its place are those of
+# the start.
+[frozen]
+start  = "build/final/final/binarizer.def"
+keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
+reason = "implicit RDPCM is a metal-only change of the final revision's base layers, on their spare cells"
 
 # ----------------------------------------------------------------------------
 # Faults

@@ -1,0 +1,32 @@
+# ----------------------------------------------------------------------------
+# implicit_rdpcm.metal
+# Implicit RDPCM built from spare cells of the final base layers
+# ----------------------------------------------------------------------------
+
+# Nets are those of the routed netlist of the final revision's base layers
+# (make REVISION=final final). A name with a slash is the net on that pin,
+# and @GATE.PIN the net on a pin of a spare that this change maps.
+
+# implicit_rdpcm_enabled, loaded from slice record bit 5 with the other slice
+# fields. net8604 and net4024 are those fields' load enable and its
+# complement, as they reach explicit_rdpcm_enabled's input.
+gate flag_next   AOI22x1_ASAP7_75t_R  A1=net8604 A2=u_cu_sequencer.rec\[5\]$_DFF_P_/QN B1=net4024 B2=@flag.QN Y=eco_implicit_rdpcm_next
+gate flag        SDFHx1_ASAP7_75t_R   D=eco_implicit_rdpcm_next
+
+# The mode bit of the block's component: TU record bit 8 for luma, 6 for Cb
+# and 4 for Cr, taken inverted from the record register. net3352 and net3541
+# are the state decodes of Cb and Cr that the request register's component
+# bits load, so the terms stay off its late load enable.
+gate chroma_bit  AO22x1_ASAP7_75t_R   A1=net3352 A2=u_cu_sequencer.rec\[6\]$_DFF_P_/QN B1=net3541 B2=u_cu_sequencer.rec\[4\]$_DFF_P_/QN Y=eco_chroma_mode_n
+gate luma        NOR2x1_ASAP7_75t_R   A=net3352 B=net3541 Y=eco_luma
+gate mode_bit_n  AO21x1_ASAP7_75t_R   A1=eco_luma A2=u_cu_sequencer.rec\[8\]$_DFF_P_/QN B=eco_chroma_mode_n Y=eco_mode_n
+
+# Sign hiding stays on unless the flag, an intra CU and a transform-skip block
+# meet the mode bit. _043766_ is the transform-skip value that the request
+# register loads, and _043764_ the sign_hiding register's value, which the
+# request register takes in its luma and chroma branches through pin A3 of
+# _077435_.
+gate intra_flag  NOR2x1_ASAP7_75t_R   A=@flag.QN B=u_cu_sequencer.cu_intra$_DFFE_PP_/QN Y=eco_intra_flag
+gate intra_skip  NAND2x1_ASAP7_75t_R  A=eco_intra_flag B=_043766_ Y=eco_intra_skip_n
+gate hiding      OA21x2_ASAP7_75t_R   A1=eco_intra_skip_n A2=eco_mode_n B=_043764_ Y=eco_sign_hiding
+move _077435_/A3 eco_sign_hiding
