@@ -14,6 +14,14 @@ reason = "the final revision is implemented in the outline, pins, macro placemen
 # Faults
 # ----------------------------------------------------------------------------
 
+# The placed pins of a revision with a placement of its own
+[[fault]]
+name    = "pins_swapped_placed"
+build   = "python3 tests/faults/swap_pins.py --def build/$revision/place/3_3_place.def 'coef_data[0]' 'coef_data[1]'"
+command = "make REVISION=$revision -o build/$revision/place/3_3_place.odb check-floorplan"
+says    = "pin order: coef_data[1] stands before coef_data[0]"
+needs   = ["build/$revision/floorplan/2_floorplan.def", "build/$revision/place/3_3_place.def"]
+
 # The final RTL lives in the patched copy under build/final/src, so each of
 # these faults patches that copy rather than rtl/. The copy of the project
 # leaves out built files over 1 MB unless they are named, and three files

@@ -47,6 +47,22 @@ fails = "bench"
 needs = ["build/final_metal/src/tests/cases/all_skip/coef.hex", "build/final_metal/src/tests/cases/wavefront/coef.hex",
          "build/final_metal/src/tests/cases/workload/beats.hex"]
 
+# The metal-only stage's layout, spoilt. A spare of the change moved by four
+# sites is no longer where the base layers put it, and a spare input on the
+# sign-hiding value in place of the transform-skip value changes the
+# function.
+[[fault]]
+name  = "metal_spare_moved"
+build = "python3 tests/faults/spare_fault.py --def build/final_metal/final/binarizer.def --mapping build/final_metal/route/metal_mapping.txt --gate hiding --move 216"
+fails = "frozen:placement"
+needs = ["build/final/final/binarizer.def", "build/final_metal/final/binarizer.def", "build/final_metal/route/metal_mapping.txt"]
+
+[[fault]]
+name  = "metal_spare_wrong_net"
+build = "python3 tests/faults/spare_fault.py --def build/final_metal/final/binarizer.def --mapping build/final_metal/route/metal_mapping.txt --gate intra_skip --pin B --to-net _043764_"
+fails = "equiv"
+needs = ["build/final_metal/synth/binarizer.v", "build/final_metal/final/binarizer.def", "build/final_metal/route/metal_mapping.txt"]
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------

@@ -135,14 +135,8 @@ reason = "rst_n enters only through the two-stage reset synchronizer"
 
 # The layout faults damage the copy's built DEF or netlist. Make is told
 # with -o to take the layout database as built, so that the copy runs the
-# check alone and never a flow stage.
-[[fault]]
-name    = "pins_swapped_placed"
-build   = "python3 tests/faults/swap_pins.py --def build/$revision/place/3_3_place.def 'coef_data[0]' 'coef_data[1]'"
-command = "make REVISION=$revision -o build/$revision/place/3_3_place.odb check-floorplan"
-says    = "pin order: coef_data[1] stands before coef_data[0]"
-needs   = ["build/$revision/floorplan/2_floorplan.def", "build/$revision/place/3_3_place.def"]
-
+# check alone and never a flow stage. The placed-pin fault of the revisions
+# that are placed stands in their own files.
 [[fault]]
 name    = "scan_chain_cut"
 build   = "sed -i.orig -f tests/faults/scan_chain_cut.sed build/$revision/final/binarizer.v && ! cmp -s build/$revision/final/binarizer.v.orig build/$revision/final/binarizer.v"
