@@ -73,9 +73,12 @@ record_base_12b,df3c7dc,sign-off --record --only size placement routing power sl
 record_final_12b,df3c7dc,sign-off --record --only size placement routing power slack,84.4,0.0,8.2,0,-,8817.1,0.5383,release12.rst,figures that moved with the clock drivers at their feeds written to runs/signoff.csv; power 97.79 mW
 release_base_12b,b2b3be0,sign-off --release,83.1,0.0,11.2,0,0,8343.3,0.5120,release12.rst,SIGNOFF PASS under --release from a clean clone beside the lock (31 passed); record 19 of 19; 4 of 4 faults caught; skew 40.1 ps; power 97.0 mW; drop 1.48%; all own checks pass; release 1.2
 release_final_12b,b2b3be0,sign-off --release,84.4,0.0,8.2,0,0,8817.1,0.5383,release12.rst,SIGNOFF PASS under --release from a clean clone beside the lock (32 passed); record 19 of 19; 7 of 7 faults caught; skew 44.7 ps; power 97.8 mW; drop 1.49%; all own checks pass; release 1.2
-extraction_release13,e3cb846,sign-off --only logic timing layout,90.1,0.0,11.0,-,-,8432.4,0.5120,extraction_release13.rst,flow extracts routed DEFs with OpenROAD and the platform's via resistances; SPEF equal to sign-off's; five worst hold endpoints within 0.1 ps; 3504 of 3561 macro inputs within 1 ps and the flow at most 0.86 ps optimistic
+extraction_release13,cf3e95c,sign-off --only logic timing layout,90.1,0.0,11.0,-,-,8432.4,0.5120,extraction_release13.rst,flow extracts routed DEFs with OpenROAD and the platform's via resistances; SPEF equal to sign-off's; five worst hold endpoints within 0.1 ps; 3504 of 3561 macro inputs within 1 ps and the flow at most 0.86 ps optimistic
 implicit_rdpcm_synthesis,33aaac4,synthesis,-,-,-,-,-,6818.7,-,implicit_rdpcm.rst,final_metal 44391 cells and 10390 flip-flops against 44361 and 10389 of final; one register with one load gate and four gates to the request register
 implicit_rdpcm_function,33aaac4,sign-off --only lock design bench coverage mutants,-,-,-,-,-,-,-,implicit_rdpcm.rst,final_metal 5 passed; lines 99.90% and branches 99.62%; mutants 30 of 30 and 20 of 20; libde265 1.1.3 and ffmpeg 7.1.6 pass every implicit RDPCM decode test
 implicit_rdpcm_faults,cea3944,sign-off --only faults,-,-,-,-,-,-,-,implicit_rdpcm.rst,final_metal 4 of 6; implicit_rdpcm_ignored and the three RTL faults caught by the bench; both layout faults cannot run without a final_metal layout
 implicit_rdpcm_final_function,cea3944,sign-off --only lock design bench coverage mutants,-,-,-,-,-,-,-,implicit_rdpcm.rst,final revision unchanged by the new make fragment; 5 passed; lines 99.90% and branches 99.62%; mutants 30 of 30 and 20 of 20
 implicit_rdpcm_base_bit5,cea3944,sign-off --only design bench,-,-,-,-,-,-,-,implicit_rdpcm.rst,base bench on base cases with slice bit 5 flipped passed 15 of 15; with bit 50 flipped it failed 4 of 15 as it must
+spares_base,cf3e95c,sign-off --only logic timing layout,90.1,0.0,11.0,0,-,8432.4,0.5120,spares_release13.rst,19 passed with 969 spare cells in 57 groups and no entry naming them; drop 1.47%; power 97.49 mW over the 97.15 mW bar by 0.34 mW from 710 clock gate copies against 593
+metal_logic,57632d2,sign-off --only logic,54.6,0.0,6.3,-,-,-,-,metal_release13.rst,final_metal: equivalence with the resynthesized final RTL and the frozen check pass; 0 cells added removed resized or moved; 32 nets rerouted; flow figures in setup and hold
+metal_faults,9c7524c,sign-off --only faults,-,-,-,-,-,-,-,metal_release13.rst,final_metal 7 of 7: a moved spare fails frozen placement and a spare input on the wrong net fails equivalence
