@@ -17,11 +17,12 @@ run that covers it. Findings R11 to R13 were found while the specification
 was written, and R14 onwards in a second reading of the plan. R19 to R22
 are the hazards of the merge change of release 1.1, each answered by bench
 runs whose cycle counts come from a scratch copy of the testbench that reads
-the merge's handshakes (run ``throughput_release11``). R23 and R27 come from
-the plan review of release 1.3 and concern implicit RDPCM. The same review
-found the NxN CU, the chroma mode derivation, inter CUs with bits 8, 6 and 4
-set and a change of the flag between slices sound, and run
-``implicit_rdpcm`` gives the test of each.
+the merge's handshakes (run ``throughput_release11``). R23 to R27 come from
+the plan review of release 1.3, R23 and R27 on implicit RDPCM and R24 to R26
+on the spare cells and the metal-only stage. The same review found the NxN
+CU, the chroma mode derivation, inter CUs with bits 8, 6 and 4 set and a
+change of the flag between slices sound, and run ``implicit_rdpcm`` gives
+the test of each. R28 to R32 were found while release 1.3 was built.
 
 2. Findings
 ===========
@@ -120,9 +121,39 @@ R23   Release 1.3: the mode-10-or-26 bits of an intra CU   high     For an intra
       read pins and a metal-only change would need about            slice record bit 5 is taken from the record     ``final_metal``; fault
       13 flip-flops and 40 gates to revive them                     register into one new register (interface 3.7,  ``implicit_rdpcm_ignored`` (run
                                                                     specification 10.8)                             ``implicit_rdpcm``)
+R24   Release 1.3: a metal-only stage cannot add hold      high     The flow extracts its routed databases as       Run ``extraction_release13`` (SPEF equal to
+      buffers, and the flow's extraction differed from              sign-off does (OpenROAD, the platform's via     sign-off's; macro inputs within 0.86 ps); hold
+      sign-off's by up to 5.5 ps at the macro inputs                resistances), so that the ECO stage's 6 ps      of the base layers +6.25 ps and after the
+      against a 6 ps repair margin                                  margin stands over a known difference           change +6.26 ps in the flow (``metal_release13``)
+R25   Release 1.3: unclocked spare flip-flops fail the     high     Spare flip-flops are scan flip-flops clocked    Run ``spares_base`` (clocks, constrained and
+      constrained check, and a scan flip-flop left off a            from the tree and stitched into the chains;     structure pass with no entry for the spares);
+      chain fails the floorplan check                               their clock power is budgeted                   floorplan check of the chains; scan flush of
+                                                                                                                    the routed netlists
+R26   Release 1.3: placing spares moves every cell, so no  medium   Bars as margins: setup +50 ps, hold +3 ps,      Run ``spares_base``: setup +90.1 ps, hold
+      figure of release 1.2 can be promised                         drop 1.6%, power release 1.2's plus the         +11.0 ps, drop 1.47%; power 97.49 mW against
+                                                                    spares' own, with release 1.2's figures beside  97.15 mW, not met (``spares_release13``)
 R27   Release 1.3: implicit_rdpcm_enabled_flag is a        medium   Decoder streams change the flag only with a new Bench run ``slices`` of ``final_metal`` (flag
       sequence-level flag, so no conforming decoder                 sequence parameter set and IDR picture; the     set, clear, set, set, clear, set); decoder test
       accepts it changing between slices of one sequence            stream writer refuses a flag that differs       test_implicit_rdpcm_changes_with_the_sequence
                                                                     between the slices of one sequence; the bench   (run ``implicit_rdpcm``)
                                                                     checks a change from one slice to the next
+R28   Release 1.3: the base revision receives a slice      low      The base revision reads bit 5 as reserved and   ``make test-base-slice-bit5``: the base bench
+      record with bit 5 set                                         ignores it (interface 3.2)                      passes on its cases with bit 5 set in every
+                                                                                                                    slice record and fails with bit 50
+R29   Release 1.3: a spare flip-flop has no reset, and     medium   Its D input is tied low, so it holds 0 after    Four-state reset check of the routed netlists;
+      one that becomes a register of the change starts              the first clock edge; the register that the     scan flush of the routed netlists with the
+      from an unknown value                                         change builds from it is loaded from a slice    spares in the chains; bench runs of
+                                                                    record before any residual request uses it,     ``final_metal``
+                                                                    as in the RTL, which does not reset it either
+R30   Release 1.3: the change's first mapping took its     high     The terms are built from register outputs and   Run ``metal_release13``: setup +54.55 ps before
+      bits after the request register's late load                   the early state decodes, gate only the          and after the change; first mappings -966 ps
+      enable and spares 150 um apart, and missed setup              sign-hiding input of the load gate, and each    and -249 ps
+      by 966 ps                                                     gate takes the spare nearest its drivers and
+                                                                    loads
+R31   Release 1.3: the router moves the wiring of nets     low      None yet; the moved nets are listed and the     Run ``metal_release13``: 26 nets routed again
+      next to the spares that the change did not touch              masks that the change makes again are given     by the stage, 6 more moved, M1 to M7 and V1 to
+                                                                                                                    V6 changed
+R32   Release 1.3: the new placement changed the clock     medium   None yet                                        Run ``spares_base``: 710 gate copies against
+      tree, and the base revision's power rose by more                                                              593, power 97.49 mW against the 97.15 mW bar
+      than the spares' own
 ===== ==================================================== ======== =============================================== ===============================================

@@ -85,8 +85,9 @@ Channel rows        1,991 um2    5.454 x (3 x 93.696 + 84.0)
 
 .. figure:: images/placed.png
 
-   The base revision's placement, drawn by ``make picture`` from the placed
-   DEF, with the standard cells in grey. The supply grid is hidden.
+   The base revision's placement of release 1.3, drawn by ``make picture``
+   from the placed DEF, with the standard cells in grey, the macros in blue
+   and the spare cells in red (section 8).
 
 The channels therefore hold about a sixth of the rows. The first placement
 filled them to 44 to 58% and put 6,406 um2 of the 7,370 um2 of placed cells in
@@ -361,6 +362,12 @@ three times the spares' count and four times their area, so a change of that
 size still takes new base layers. The spares are meant for corrections of up
 to a few tens of gates in one place.
 
+The 57 spare flip-flops add 0.6% to the tree's 10,161 registers. In the
+base revision's workload run they draw 62.3 uW at their clock pins, their
+share of the clock leaves that drive them is 65.0 uW, and the 969 spare
+cells leak 0.1 uW, so the spares' own power is 0.13 mW (run
+``spares_base``).
+
 The starting utilization of the floorplan check is taken before the spares
 are placed, so it stays the synthesized netlist's. The placed utilization of
 the routed base revision is 59.95% with the spares and 59.22% without them.
@@ -370,6 +377,27 @@ missing, moved, resized, no longer fixed or not in the plan, and, for the
 final revision, where it stands anywhere else than in the base revision.
 ``make test-spares`` fails it on spoilt copies of the global placement
 (``tests/cases/spares``).
+
+A change of function after the base layers are made is written as gates
+on spare cells (``eco/implicit_rdpcm.metal`` for the final revision) and
+built by the metal-only stage, ``make REVISION=final_metal``
+(``flow/metal_eco.tcl``). The stage reads the routed database of the final
+revision and the list of its free spares. Each gate is aimed at the middle
+of the cells that drive its inputs and of those that its output drives, and
+takes the nearest free spare of its cell. The stage connects the spares,
+moves the listed pins, tears up the nets whose pins changed and routes them
+again, and it stops if any cell was added, removed, moved or resized. The
+final database, netlist, GDS and views of the revision follow from its
+result as from a routed database. Sign-off holds the result to the base
+layers with its frozen check, and to the resynthesized RTL by equivalence
+(``runs/metal_release13.rst``).
+
+.. figure:: images/metal_change.png
+
+   The metal-only change of the final revision, drawn by ``make
+   REVISION=final_metal doc/images/metal_change.png``: the eight spares that
+   it uses in red and the wiring of the nets that it routed again in colour,
+   over the cells in grey and the macros in blue.
 
 9. Checks
 =========
