@@ -3,19 +3,19 @@ binarizer-base,bench_ctx_mbins_per_s,1800.2
 binarizer-base,bench_cycles,79599
 binarizer-base,bench_phase2_from_ns,23586
 binarizer-base,bench_phase2_to_ns,88442.8
-binarizer-base,cell_area_um2,8343.32
+binarizer-base,cell_area_um2,8432.37
 binarizer-base,core_area_um2,35995.9
 binarizer-base,die_area_um2,36872.8
 binarizer-base,excepted_endpoints,4
 binarizer-base,exceptions,6
-binarizer-base,hold_slack_ns,0.011202
+binarizer-base,hold_slack_ns,0.011031
 binarizer-base,max_delays_ns,0.5
 binarizer-base,period_ns,1.111
-binarizer-base,power_mw,97.0213
-binarizer-base,setup_slack_ns,0.08306
+binarizer-base,power_mw,97.4929
+binarizer-base,setup_slack_ns,0.090131
 binarizer-base,synth_cells,41351
 binarizer-base,timed_endpoints,49152
-binarizer-base,wire_length_um,640228
+binarizer-base,wire_length_um,631562
 binarizer-final,bench_ctx_mbins_per_s,1800.2
 binarizer-final,bench_cycles,76502
 binarizer-final,bench_phase2_from_ns,23586

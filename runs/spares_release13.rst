@@ -59,14 +59,27 @@ Spares' own                                     127.4 uW
 
 The bar is release 1.2's 97.02 mW plus the spares' own 0.13 mW, 97.15 mW.
 The layout draws 97.49 mW, 0.34 mW over it. The difference lies in the clock
-tree: the tree builder copied the clock gates into their registers' regions
+tree. The tree builder copied the clock gates into their registers' regions
 710 times on this placement against 593 in release 1.2 (the level unit's
-second stage gate alone 20 times against 2), and the clock buffers drew
-3.33 mW against 2.96 mW. The spare flip-flops hang on 47 leaf nets, and the
-buffers that drive only spares draw 11 uW, so the spares do not account for
-the rest directly. It follows from the new placement, which the spares
-caused, but no setting of the tree was changed to bring it back, and the
-power bar of the base revision is not met.
+second stage gate alone 20 times against 2), and it sized the buffers
+otherwise, while the clock wiring kept its length (20.4 mm against
+20.6 mm):
+
+=========== ============== ================ =============
+Buffer      Release 1.2    With spares      Power, mW
+=========== ============== ================ =============
+BUFx4       126            263              0.16 to 0.74
+BUFx8       272            74               0.96 to 0.20
+BUFx12f     118            163              1.68 to 2.30
+BUFx16f     13             6                0.17 to 0.10
+All         529            506              2.96 to 3.33
+=========== ============== ================ =============
+
+The spare flip-flops hang on 47 leaf nets, and the buffers that drive only
+spares draw 11 uW, so the spares do not account for the rest directly. It
+follows from the new placement, which the spares caused. No setting of the
+tree was changed to bring it back, and the power bar of the base revision
+is not met.
 
 3. Open
 =======
