@@ -363,8 +363,9 @@ power-sources: $(FP_DB)
 	$(POWER_SOURCES) --out signoff/power_sources.toml
 
 check-power-sources: $(if $(filter final_metal,$(REVISION)),$(FINAL_DEF),$(FP_DB))
-	$(POWER_SOURCES) --out $(FP_DIR)/power_sources.toml
-	cmp $(FP_DIR)/power_sources.toml signoff/power_sources.toml \
+	mkdir -p $(FLOW_BUILD)
+	$(POWER_SOURCES) --out $(FLOW_BUILD)/power_sources.toml
+	cmp $(FLOW_BUILD)/power_sources.toml signoff/power_sources.toml \
 	  || { echo "signoff/power_sources.toml does not follow the floorplan: run make power-sources"; false; }
 
 # ============================================================================
