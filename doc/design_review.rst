@@ -22,7 +22,7 @@ the plan review of release 1.3, R23 and R27 on implicit RDPCM and R24 to R26
 on the spare cells and the metal-only stage. The same review found the NxN
 CU, the chroma mode derivation, inter CUs with bits 8, 6 and 4 set and a
 change of the flag between slices sound, and run ``implicit_rdpcm`` gives
-the test of each. R28 to R32 were found while release 1.3 was built.
+the test of each. R28 to R33 were found while release 1.3 was built.
 
 2. Findings
 ===========
@@ -150,10 +150,13 @@ R30   Release 1.3: the change's first mapping took its     high     The terms ar
       enable and spares 150 um apart, and missed setup              sign-hiding input of the load gate, and each    and -249 ps
       by 966 ps                                                     gate takes the spare nearest its drivers and
                                                                     loads
-R31   Release 1.3: the router moves the wiring of nets     low      None yet; the moved nets are listed and the     Run ``metal_release13``: 26 nets routed again
-      next to the spares that the change did not touch              masks that the change makes again are given     by the stage, 6 more moved, M1 to M7 and V1 to
+R31   Release 1.3: the router moves the wiring of nets     low      None yet; the moved nets are listed and the     Run ``metal_release13``: 34 nets routed again
+      next to the spares that the change did not touch              masks that the change makes again are given     by the stage, 2 more moved, M1 to M7 and V1 to
                                                                                                                     V6 changed
 R32   Release 1.3: the new placement changed the clock     medium   None yet                                        Run ``spares_base``: 710 gate copies against
       tree, and the base revision's power rose by more                                                              593, power 97.49 mW against the 97.15 mW bar
       than the spares' own
+R33   Release 1.3: the change's record bits come from a    medium   Spare buffers beside the record register drive  Whole sign-off run of ``final_metal``: slew
+      register 100 um away, whose output broke the slew             the four record bits to the change              0.368 ns at SS before the buffers; the flow's
+      limit at SS                                                                                                   report 0 violations after
 ===== ==================================================== ======== =============================================== ===============================================

@@ -10,16 +10,25 @@
 # implicit_rdpcm_enabled, loaded from slice record bit 5 with the other slice
 # fields. net8604 and net4024 are those fields' load enable and its
 # complement, as they reach explicit_rdpcm_enabled's input.
-gate flag_next   AOI22x1_ASAP7_75t_R  A1=net8604 A2=u_cu_sequencer.rec\[5\]$_DFF_P_/QN B1=net4024 B2=@flag.QN Y=eco_implicit_rdpcm_next
+gate flag_next   AOI22x1_ASAP7_75t_R  A1=net8604 A2=eco_record_bit5_n B1=net4024 B2=@flag.QN Y=eco_implicit_rdpcm_next
 gate flag        SDFHx1_ASAP7_75t_R   D=eco_implicit_rdpcm_next
+
+# The record register stands in the record store's channel, about 100 um
+# from the CU sequencer's logic. Its inverted outputs reach the change
+# through spare buffers beside it, since a flip-flop's output over that wire
+# broke the slew limit at SS (0.368 ns for 0.32).
+gate bit8_buffer BUFx4_ASAP7_75t_R    A=u_cu_sequencer.rec\[8\]$_DFF_P_/QN Y=eco_record_bit8_n near=u_cu_sequencer.rec\[8\]$_DFF_P_
+gate bit6_buffer BUFx4_ASAP7_75t_R    A=u_cu_sequencer.rec\[6\]$_DFF_P_/QN Y=eco_record_bit6_n near=u_cu_sequencer.rec\[6\]$_DFF_P_
+gate bit5_buffer BUFx2_ASAP7_75t_R    A=u_cu_sequencer.rec\[5\]$_DFF_P_/QN Y=eco_record_bit5_n near=u_cu_sequencer.rec\[5\]$_DFF_P_
+gate bit4_buffer BUFx2_ASAP7_75t_R    A=u_cu_sequencer.rec\[4\]$_DFF_P_/QN Y=eco_record_bit4_n near=u_cu_sequencer.rec\[4\]$_DFF_P_
 
 # The mode bit of the block's component: TU record bit 8 for luma, 6 for Cb
 # and 4 for Cr, taken inverted from the record register. net3352 and net3541
 # are the state decodes of Cb and Cr that the request register's component
 # bits load, so the terms stay off its late load enable.
-gate chroma_bit  AO22x1_ASAP7_75t_R   A1=net3352 A2=u_cu_sequencer.rec\[6\]$_DFF_P_/QN B1=net3541 B2=u_cu_sequencer.rec\[4\]$_DFF_P_/QN Y=eco_chroma_mode_n
+gate chroma_bit  AO22x1_ASAP7_75t_R   A1=net3352 A2=eco_record_bit6_n B1=net3541 B2=eco_record_bit4_n Y=eco_chroma_mode_n
 gate luma        NOR2x1_ASAP7_75t_R   A=net3352 B=net3541 Y=eco_luma
-gate mode_bit_n  AO21x1_ASAP7_75t_R   A1=eco_luma A2=u_cu_sequencer.rec\[8\]$_DFF_P_/QN B=eco_chroma_mode_n Y=eco_mode_n
+gate mode_bit_n  AO21x1_ASAP7_75t_R   A1=eco_luma A2=eco_record_bit8_n B=eco_chroma_mode_n Y=eco_mode_n
 
 # Sign hiding stays on unless the flag, an intra CU and a transform-skip block
 # meet the mode bit. _043766_ is the transform-skip value that the request

@@ -32,11 +32,13 @@ close $stream
 
 # Lines of the change:
 #   gate NAME CELL PIN=NET ...   a spare of CELL takes these connections
+#                                (near=INSTANCE aims it at that cell)
 #   move INSTANCE/PIN NET        an existing pin moves to another net
 # A net is an existing net, a new one (named eco_*), INSTANCE/PIN for the net
 # on an existing pin, or @NAME.PIN for the net on a pin of a mapped gate.
 set gates {}
 set moves {}
+set aims {}
 set stream [open $env(FLOW_METAL_ECO)]
 foreach line [split [read $stream] "\n"] {
   set line [string trim $line]
@@ -45,7 +47,13 @@ foreach line [split [read $stream] "\n"] {
   switch [lindex $words 0] {
     gate {
       if {[llength $words] < 4} { error "metal: cannot read '$line'" }
-      lappend gates [lrange $words 1 end]
+      set near [lsearch -inline -glob $words near=*]
+      if {$near ne ""} {
+        set inst [$::block findInst [string range $near 5 end]]
+        if {$inst eq "NULL"} { error "metal: no cell [string range $near 5 end] in '$line'" }
+        dict set aims [lindex $words 1] $inst
+      }
+      lappend gates [lsearch -all -inline -not -glob [lrange $words 1 end] near=*]
     }
     move {
       if {[llength $words] != 3} { error "metal: cannot read '$line'" }
@@ -162,9 +170,13 @@ dict for {name points} $fixed_points { lappend all_fixed {*}$points }
 if {![llength $all_fixed]} { error "metal: the change joins no existing cell" }
 set targets {}
 foreach gate $gates { dict set targets [lindex $gate 0] [mean $all_fixed] }
+# A gate that names a cell to stand near, such as a buffer that drives a
+# long wire from its source, is aimed at that cell alone.
+dict for {name inst} $aims { dict set targets $name [centre $inst] }
 for {set round 0} {$round < 20} {incr round} {
   foreach gate $gates {
     set name [lindex $gate 0]
+    if {[dict exists $aims $name]} continue
     set points [dict get $fixed_points $name]
     foreach other [expr {[dict exists $links $name] ? [dict get $links $name] : {}}] { lappend points [dict get $targets $other] }
     if {[llength $points]} { dict set targets $name [mean $points] }

@@ -33,6 +33,11 @@ Gate         Cell       Spare                Function
 ============ ========== ==================== ====================================
 flag_next    AOI22x1    spare_29_aoi22x1_0   load mux from slice record bit 5
 flag         SDFHx1     spare_29_sdfhx1_0    implicit_rdpcm_enabled, inverted out
+bit8_buffer  BUFx4      spare_47_bufx4_0     record bit 8, inverted, from the
+                                             record store's channel
+bit6_buffer  BUFx4      spare_46_bufx4_0     record bit 6, likewise
+bit5_buffer  BUFx2      spare_47_bufx2_0     record bit 5, likewise
+bit4_buffer  BUFx2      spare_48_bufx2_0     record bit 4, likewise
 chroma_bit   AO22x1     spare_42_ao22x1_0    Cb or Cr mode bit, inverted
 luma         NOR2x1     spare_20_nor2x1_1    neither Cb nor Cr
 mode_bit_n   AO21x1     spare_41_ao21x1_0    mode bit of the component, inverted
@@ -57,13 +62,21 @@ and the register bits stand 165 um apart, so the path missed setup by
 nets and the NOR2 went to the west end of the south band. Each gate is now
 aimed at the middle of the cells that drive its inputs and of those that its
 output drives, found for the gates of the change by averaging, and takes the
-nearest free spare of its cell. The flow's report of the result:
+nearest free spare of its cell.
+
+The record register stands in the record store's channel, about 100 um from
+the CU sequencer's logic. A whole sign-off run of that version failed the
+electrical check: record bit 8's flip-flop drove the wire to the AO21 with
+a slew of 0.368 ns at SS against the limit of 0.32 ns. Four spare buffers
+beside the record register now drive the four record bits to the change
+(a gate may name a cell to stand near, and a buffer is aimed at its
+source). The flow's report of the result:
 
 ================================ ============== ===================
 Figure, flow's extracted report  Base layers    After the change
 ================================ ============== ===================
 Setup, func, SS                  +54.55 ps      +54.55 ps
-Setup, shift, SS                 +115.17 ps     +114.47 ps
+Setup, shift, SS                 +115.17 ps     +114.43 ps
 Hold, FF                         +6.25 ps       +6.26 ps
 Cells                            59,081         59,081
 ================================ ============== ===================
@@ -87,17 +100,18 @@ cells_moved      0
 nets_rerouted    32
 ================ =====
 
-The stage routed 26 nets again: the seven new ones, the nets that gained or
+These figures are of the version without the record buffers. With them,
+the stage routed 34 nets again: the eleven new ones, the nets that gained or
 lost a pin (among them the slice fields' load enable and its complement,
-with about 30 loads each) and six tie nets of the used groups. The router
-also moved the wiring of six neighbouring nets in the channel beside
-``spare_41`` and ``spare_42`` by a track or two on M2 to M4, which makes the
-32. Against the base layers the change alters shapes on M1 to M7 and on the
-via layers V1 to V6 (VIA12 to VIA67). M8, M9 and their vias are unchanged,
-so a metal-only respin would take new masks for M1 to M7 and V1 to V6.
+with about 30 loads each) and the tie nets of the used groups. The router
+also moved the wiring of two neighbouring nets by a track or two, which
+makes 36 changed nets against the base layers (six moved neighbours in the
+version before). The change alters shapes on M1 to M7 and on the via layers
+V1 to V6 (VIA12 to VIA67). M8, M9 and their vias are unchanged, so a
+metal-only respin would take new masks for M1 to M7 and V1 to V6.
 
-``make spares REVISION=final_metal`` lists the eight spares as used and the
-other 961 as free.
+``make spares REVISION=final_metal`` lists the twelve spares as used and the
+other 957 as free.
 
 4. Open
 =======

@@ -20,16 +20,16 @@ binarizer-final,bench_ctx_mbins_per_s,1800.2
 binarizer-final,bench_cycles,76502
 binarizer-final,bench_phase2_from_ns,23586
 binarizer-final,bench_phase2_to_ns,85002.1
-binarizer-final,cell_area_um2,8817.12
+binarizer-final,cell_area_um2,8960.68
 binarizer-final,core_area_um2,35995.9
 binarizer-final,die_area_um2,36872.8
 binarizer-final,excepted_endpoints,4
 binarizer-final,exceptions,6
-binarizer-final,hold_slack_ns,0.008223
+binarizer-final,hold_slack_ns,0.006348
 binarizer-final,max_delays_ns,0.5
 binarizer-final,period_ns,1.111
-binarizer-final,power_mw,97.7949
-binarizer-final,setup_slack_ns,0.084422
+binarizer-final,power_mw,98.1713
+binarizer-final,setup_slack_ns,0.057827
 binarizer-final,synth_cells,44361
 binarizer-final,timed_endpoints,49380
-binarizer-final,wire_length_um,641484
+binarizer-final,wire_length_um,634322
