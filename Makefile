@@ -477,6 +477,10 @@ SIGNOFF_START_final       := build/base/final/$(TOP).def
 SIGNOFF_START_final_metal := build/final/final/$(TOP).def
 SIGNOFF_START             := $(SIGNOFF_START_$(REVISION))
 
+# The metal-only revision builds no layout from its own synthesis, whose
+# netlist the sign-off reads as the equivalence reference.
+SIGNOFF_NEEDS_final_metal := $(SYNTH_NET)
+
 # The metal-only revision is checked on its synthesis and its routed
 # layout, since its floorplan and placement are those of its base layers.
 OWN_CHECKS_base        := checks checks-routed check-floorplan check-release-floorplan spares
@@ -484,7 +488,7 @@ OWN_CHECKS_final       := checks checks-routed check-floorplan check-frozen-floo
 OWN_CHECKS_final_metal := check-reset-rtl check-reset-synth check-vt-synth checks-routed spares
 
 .PHONY: signoff
-signoff: $(FINAL_GDS) check-power-sources $(SIGNOFF_START) views
+signoff: $(FINAL_GDS) check-power-sources $(SIGNOFF_START) $(SIGNOFF_NEEDS_$(REVISION)) views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -D design_json=$(DESIGN_JSON) -j $(SIGNOFF_CORES) \
 	  $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)-$(REVISION) || status=1; \
