@@ -113,10 +113,49 @@ metal-only respin would take new masks for M1 to M7 and V1 to V6.
 ``make spares REVISION=final_metal`` lists the twelve spares as used and the
 other 957 as free.
 
+4. Whole sign-off (run record_final_metal_13)
+=============================================
+
+The revision was built from an empty build folder at commit 7304bb1 (the
+base floorplan, the final base layers, the metal-only stage and the views)
+and signed off by ``make signoff REVISION=final_metal SIGNOFF_FLAGS=--record
+SIGNOFF_CORES=12``. The layout, netlist, SPEF and views came out byte-equal
+to those committed, and every own check after the sign-off command passed:
+four-state reset on the synthesized and routed netlists, SLVT share, scan
+flush of all 16 chains (the spare flip-flop's chain 13 among them), the spare
+list (12 used) and the manifest. The sign-off command ended::
+
+   SIGNOFF PASS binarizer-final_metal: 31 passed; not applicable: antenna, levels, record
+
+======================================= ==============================
+Figure                                  Value
+======================================= ==============================
+Setup slack, SS (func), shift SS        +57.8 ps, +115.0 ps
+Hold slack, FF, SS, TT                  +6.35 ps, +27.9 ps, +15.8 ps
+Clock skew, SS; port skew               29.5 ps; 10.9 ps
+Static drop, worst rail                 10.8 mV, 1.55%
+Power, workload, TT                     98.17 mW
+Frozen: base layers, placement, ports,  0 changes each
+pins, pin order, outline
+Cells added, removed, resized, moved    0, 0, 0, 0
+Nets rerouted                           36
+Equivalence                             54 of 54 outputs, 10,446 of
+                                        10,446 registers, 3,591 of
+                                        3,591 macro inputs
+Planted faults caught                   7 of 7
+Coverage, lines and branches            99.90%, 99.62%
+======================================= ==============================
+
+The sign-off's setup slack (+57.8 ps) equals that of the base layers
+(``record_final_13``, +57.8 ps), above the flow's own +54.55 ps, and the
+hold slack at FF is the base layers' +6.35 ps: the change does not touch the
+worst paths. The moved-spare fault was caught by the frozen placement item
+and the wrong-net fault by the equivalence of ``request_q[10]``'s next state.
+The figures of this run were written to ``runs/signoff.csv``.
+
 4. Open
 =======
 
 The stage does not hold the wiring of nets it did not change, so the router
 may move neighbours, as it did here. Holding them would take a session in
-which every other net is special wiring. Timing after the change is only the
-flow's figure until the whole sign-off of the revision.
+which every other net is special wiring.

@@ -82,3 +82,6 @@ implicit_rdpcm_base_bit5,cea3944,sign-off --only design bench,-,-,-,-,-,-,-,impl
 spares_base,cf3e95c,sign-off --only logic timing layout,90.1,0.0,11.0,0,-,8432.4,0.5120,spares_release13.rst,19 passed with 969 spare cells in 57 groups and no entry naming them; drop 1.47%; power 97.49 mW over the 97.15 mW bar by 0.34 mW from 710 clock gate copies against 593
 metal_logic,57632d2,sign-off --only logic,54.6,0.0,6.3,-,-,-,-,metal_release13.rst,final_metal: equivalence with the resynthesized final RTL and the frozen check pass; 0 cells added removed resized or moved; 32 nets rerouted; flow figures in setup and hold
 metal_faults,9c7524c,sign-off --only faults,-,-,-,-,-,-,-,metal_release13.rst,final_metal 7 of 7: a moved spare fails frozen placement and a spare input on the wrong net fails equivalence
+record_base_13,0bfdd72,sign-off --record --only size placement routing power slack,90.1,0.0,11.0,0,-,8432.4,0.5120,spares_release13.rst,base with 969 spare cells; figures written to runs/signoff.csv; power 97.49 mW over the 97.15 mW bar
+record_final_13,3451c6f,sign-off --record --only size placement routing power slack,57.8,0.0,6.3,0,-,8960.7,0.5383,spares_release13.rst,final base layers with 969 spare cells; figures written to runs/signoff.csv; power 98.17 mW over the bar of about 97.92 mW; 6600 hold buffers; flow skew 29.7 ps
+record_final_metal_13,7304bb1,sign-off --record,57.8,0.0,6.3,0,0,8960.7,0.5383,metal_release13.rst,final_metal whole run from an empty build folder: SIGNOFF PASS (31 passed); frozen 0 cells added removed resized or moved and 36 nets rerouted; 7 of 7 faults; drop 1.55%; skew 29.5 ps; power 98.17 mW; all own checks and the manifest pass

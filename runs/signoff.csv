@@ -33,3 +33,20 @@ binarizer-final,setup_slack_ns,0.057827
 binarizer-final,synth_cells,44361
 binarizer-final,timed_endpoints,49380
 binarizer-final,wire_length_um,634322
+binarizer-final_metal,bench_ctx_mbins_per_s,1800.2
+binarizer-final_metal,bench_cycles,76502
+binarizer-final_metal,bench_phase2_from_ns,23586
+binarizer-final_metal,bench_phase2_to_ns,85002.1
+binarizer-final_metal,cell_area_um2,8960.68
+binarizer-final_metal,core_area_um2,35995.9
+binarizer-final_metal,die_area_um2,36872.8
+binarizer-final_metal,excepted_endpoints,4
+binarizer-final_metal,exceptions,6
+binarizer-final_metal,hold_slack_ns,0.00635
+binarizer-final_metal,max_delays_ns,0.5
+binarizer-final_metal,period_ns,1.111
+binarizer-final_metal,power_mw,98.1731
+binarizer-final_metal,setup_slack_ns,0.057809
+binarizer-final_metal,synth_cells,44391
+binarizer-final_metal,timed_endpoints,50224
+binarizer-final_metal,wire_length_um,635174

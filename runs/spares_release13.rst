@@ -76,13 +76,25 @@ All         529            506              2.96 to 3.33
 =========== ============== ================ =============
 
 The spare flip-flops hang on 47 leaf nets, and the buffers that drive only
-spares draw 11 uW, so the spares do not account for the rest directly. It
-follows from the new placement, which the spares caused. No setting of the
-tree was changed to bring it back, and the power bar of the base revision
-is not met.
+spares draw 11 uW, so the spares do not account for the rest directly. As a
+check, the tree was built again in a scratch session on the same placement
+with the spare flip-flops taken off the clock net, and each hung afterwards
+on the nearest leaf net without a clock gate (at most 19.8 um away). The
+flow's clock power estimate at SS, with its default activities, fell from
+4.43 mW to 4.31 mW, about the spares' own share, and the builder still made
+716 gate copies. So the rest follows from the new placement as a whole,
+which the spares caused, and not from the spare flip-flops' place in the
+tree. No setting of the tree was changed to bring it back, and the power bar
+of the base revision is not met.
+
+The final revision's base layers show the same. Their record run
+(``record_final_13``) gave 98.17 mW against release 1.2's 97.79 mW, a bar of
+about 97.92 mW with the spares' own, and their clock buffers drew 3.86 mW
+against 3.46 mW, with 657 gate copies against 732.
 
 3. Open
 =======
 
-The base revision's power stands 0.34 mW over its bar. The skew stays over
-the tree's own target of 30 ps.
+The power of the base revision stands 0.34 mW over its bar and that of the
+final revision's base layers about 0.25 mW over its own. The base
+revision's skew stays over the tree's own target of 30 ps.
