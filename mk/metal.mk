@@ -34,4 +34,11 @@ $(METAL_DB): $(STAMP_DIR)/metal
 
 $(METAL_BASE_DEF): metal-base
 
+# The record tables count the hold buffers after each stage on the base
+# layers' stage databases, since this revision's layout starts from them,
+# and after the metal-only change.
+RECORD_STAGES = placement=$(METAL_BASE)/place/3_3_place.def clock_tree=$(METAL_BASE)/cts/4_cts.def \
+  global_routing=$(METAL_BASE)/route/5_1_global.def eco_repair=$(METAL_BASE)/route/5_3_eco.def \
+  listed_edits=$(METAL_BASE)/route/5_4_eco_list.def metal_change=$(METAL_DB:.odb=.def)
+
 endif
