@@ -22,7 +22,7 @@ the plan review of release 1.3, R23 and R27 on implicit RDPCM and R24 to R26
 on the spare cells and the metal-only stage. The same review found the NxN
 CU, the chroma mode derivation, inter CUs with bits 8, 6 and 4 set and a
 change of the flag between slices sound, and run ``implicit_rdpcm`` gives
-the test of each. R28 to R33 were found while release 1.3 was built.
+the test of each. R28 to R35 were found while release 1.3 was built.
 
 2. Findings
 ===========
@@ -159,4 +159,12 @@ R32   Release 1.3: the new placement changed the clock     medium   None yet    
 R33   Release 1.3: the change's record bits come from a    medium   Spare buffers beside the record register drive  Whole sign-off run of ``final_metal``: slew
       register 100 um away, whose output broke the slew             the four record bits to the change              0.368 ns at SS before the buffers; the flow's
       limit at SS                                                                                                   report 0 violations after
+R34   Release 1.3: from an empty build folder, the         medium   ``make signoff`` builds that netlist before the Run ``record_final_metal_13``: the first try
+      metal-only revision's sign-off found no                       sign-off command for that revision              ended with an equivalence error on the missing
+      synthesized netlist, which only its equivalence                                                               file; the run after the change and
+      check reads                                                                                                   ``release_final_metal_13`` passed
+R35   Release 1.3: the final base layers took 6,606 hold   medium   None yet; the counts by cause and by stage are  Run ``release_final_13`` and
+      buffers against 5,229 in release 1.2, most of the             recorded                                        ``runs/record_tables_13.rst``
+      rise on scan and register inputs in the ECO
+      stage's repair
 ===== ==================================================== ======== =============================================== ===============================================

@@ -14,7 +14,9 @@ The binarizer is handed to chip integration as a hard block with one clock,
 one reset, sixteen scan chains and three valid/ready interfaces on its south
 edge. ``make views`` builds its views from the routed database of the
 revision (``REVISION=base`` by default, ``REVISION=final`` for the final
-revision) into ``build/REVISION/views/`` and checks them. A view is written
+revision's base layers and ``REVISION=final_metal`` for the final revision
+after its metal-only change, which is the final revision of release 1.3)
+into ``build/REVISION/views/`` and checks them. A view is written
 again whenever the routed database, the view script or the constraints
 change. The views are listed below.
 
@@ -40,7 +42,8 @@ final merge. The abstract and the timing models serve placement, routing and
 timing of the top with the block as one cell.
 
 The abstract, the constraints and the timing models of each revision are
-also committed under ``views/base/`` and ``views/final/``, beside the
+also committed under ``views/base/``, ``views/final/`` and
+``views/final_metal/``, beside the
 revision's release manifest (section 9). ``make commit-views REVISION=...``
 copies them there from a checked build, and sign-off fails a run whose
 views differ from the committed ones, with Liberty figures allowed to differ
@@ -138,15 +141,18 @@ Liberty power and the specification's macro power, so it is pessimistic by
 the Liberty charge. Sign-off holds it to the block's share by a goal of 2%.
 The figures of record are given below.
 
-========= ============================ ============== ======================
-Revision  Run                          Worst rail     Share used
-========= ============================ ============== ======================
-base      ``release_base_12b``         10.3 mV, 1.48% 74% of 2.0%
-final     ``release_final_12b``        10.4 mV, 1.49% 75% of 2.0%
-========= ============================ ============== ======================
+=========== ============================ ============== ======================
+Layout      Run                          Worst rail     Share used
+=========== ============================ ============== ======================
+base        ``release_base_13``          10.3 mV, 1.47% 73% of 2.0%
+final       ``release_final_13``         10.8 mV, 1.55% 77% of 2.0%
+final_metal ``release_final_metal_13``   10.8 mV, 1.55% 77% of 2.0%
+=========== ============================ ============== ======================
 
-Both rest on typical-only SRAM views and are estimates. The final
-revision's figure is taken over the range-extension phase of its workload.
+All rest on typical-only SRAM views and are estimates. The final
+revision's figures are taken over the range-extension phase of its
+workload. The rise from release 1.2's 1.49% in the final revision follows
+its higher power (section 10).
 
 5. Clocking
 ===========
@@ -155,8 +161,9 @@ The block has one clock pin, ``clk``, which carries ``core_clk`` (1.111 ns)
 in the functional mode and ``scan_clk`` (10 ns) in scan shift. The clock tree
 lies inside the block and starts at ``clk``. It reaches every flip-flop, the
 clock gates and the 18 SRAM macros (section 6 of ``doc/floorplan.rst``).
-The mean insertion delay at SS is given in the run records (290 ps in the
-base revision and 315 ps in the final at sign-off, ``runs/release12.rst``).
+The mean insertion delay at SS is given in the run records (276 ps in the
+base revision, 295 ps in the final base layers and 295 ps in the final
+revision at sign-off, ``runs/release13.rst``).
 
 The port budgets of the specification count from the mean clock arrival at
 the port registers, not from ``clk``. The written SDC files express this by
@@ -181,10 +188,12 @@ outputs.
 ============================= =========== ================ ================ ================
 Figure                        Revision    SS               FF               TT
 ============================= =========== ================ ================ ================
-Clock tree path, min to max   base        230.1 to 286.5   145.2 to 180.7   175.6 to 216.0
-Clock tree path, min to max   final       254.9 to 317.8   162.8 to 200.9   195.9 to 243.0
-Clock to output               base        368.0 to 669.8   213.8 to 369.4   269.8 to 476.7
-Clock to output               final       385.3 to 670.0   224.9 to 380.5   283.1 to 481.1
+Clock tree path, min to max   base        242.9 to 298.6   149.2 to 183.5   183.2 to 222.2
+Clock tree path, min to max   final       265.1 to 310.6   172.8 to 205.5   205.9 to 243.4
+Clock tree path, min to max   final_metal 265.1 to 310.5   172.8 to 205.5   205.9 to 243.4
+Clock to output               base        382.7 to 615.9   217.9 to 350.8   277.4 to 444.5
+Clock to output               final       394.6 to 625.4   234.5 to 362.0   292.2 to 457.6
+Clock to output               final_metal 394.6 to 625.4   234.5 to 362.0   292.2 to 457.6
 ============================= =========== ================ ================ ================
 
 All figures are in ps. Every data input needs hold after the edge at ``clk``,
@@ -293,7 +302,8 @@ change of thread count, tool version or kit can change the layout, and the
 manifest then fails until it is written again.
 
 A revision is rebuilt from a clean checkout and checked against its
-manifest by ``make signoff`` (``REVISION=final`` for the final revision),
+manifest by ``make signoff`` (``REVISION=final`` or ``REVISION=final_metal``
+for the final revision's layouts),
 which runs ``make check-manifest`` after its other checks. Without the
 sign-off, the same is done by::
 
@@ -318,26 +328,30 @@ mW for a 64x256 or 256x64 macro and 1 mW for the 128x64 and 64x28 macros,
 which is 42.0 mW for the 18 macros. The budget of one instance is given
 below.
 
-======================== ========== ===========
-Part                     Base, mW   Final, mW
-======================== ========== ===========
-Clock tree and gates     3.54       4.17
-Registers                3.17       3.23
-Logic                    2.40       2.48
-Standard cells           9.11       9.89
-SRAM macros              42.00      42.00
-Block                    51.11      51.89
-======================== ========== ===========
+======================== ========== =========== ===========
+Part                     Base, mW   Final base  Final
+                                    layers, mW  (metal), mW
+======================== ========== =========== ===========
+Clock tree and gates     3.94       4.51        4.51
+Registers                3.22       3.31        3.31
+Logic                    2.42       2.44        2.44
+Standard cells           9.58       10.26       10.26
+SRAM macros              42.00      42.00       42.00
+Block                    51.58      52.26       52.26
+======================== ========== =========== ===========
 
-The figures come from the release runs of release 1.2, commit b2b3be0
-(``runs/release12.rst``).
+The figures come from the release runs of release 1.3, commit 3ac8717
+(``runs/release13.rst``). Release 1.2's were 51.11 mW in the base and
+51.89 mW in the final; the rise lies mostly in the clock tree, which the
+tree builder made otherwise on the placement with spare cells, and the
+spare cells' own share is 0.13 mW.
 The standard cells' figure is the sign-off power less the macro power of its
 instance table (``power/instances.tsv``). The chip carries two instances, so
-the binarizers take about 102 mW together in the base revision and 104 mW
+the binarizers take about 103 mW together in the base revision and 105 mW
 in the final. The hold buffers are part of the
-logic figure and take 0.074 mW in the base revision and 0.060 mW in the final.
+logic figure and take 0.071 mW in the base revision and 0.088 mW in the final.
 
-The sign-off power of record (97.0 mW in the base and 97.8 mW in the final)
+The sign-off power of record (97.5 mW in the base and 98.2 mW in the final)
 charges every macro
 its Liberty power of about 2.55 mW as well as the specification's figure, so
 it is 45.9 mW above this budget. The static drop of record is computed at

@@ -7,7 +7,137 @@
 Binarizer releases
 ==================
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 is commit 3ac8717. It places spare cells in both revisions'
+layouts and makes the final revision's function able to change in metal
+alone, and proves that on a real change: the final revision gains implicit
+RDPCM (specification section 10.8, interface specification sections 3.2 and
+3.7) as a metal-only change on the spare cells of its base layers. Both
+revisions keep release 1.0's outline, pins, pin order, macro placement and
+power grid, and the base revision's function, bench and cases are those of
+release 1.2 (``runs/spares_release13.rst``, ``runs/extraction_release13.rst``,
+``runs/implicit_rdpcm.rst``, ``runs/metal_release13.rst``).
+
+Release 1.3 has three layouts: the base revision; the final revision's base
+layers (``REVISION=final``), which hold release 1.2's final function with the
+spare cells; and the final revision after the metal-only change
+(``REVISION=final_metal``), which is the final revision of this release.
+
+1.1 Changes
+-----------
+
+The changes from release 1.2 are listed below.
+
+=============================== ===============================================
+Part                            Change
+=============================== ===============================================
+Spare cells                     969 cells in 57 groups of 17 (NAND2, NOR2,
+                                inverters, AO/OA and AOI/OAI gates, buffers of
+                                two strengths, tie cells and one scan
+                                flip-flop), fixed before the first global
+                                placement in the same places in both
+                                revisions; the spare flip-flops are stitched
+                                into the scan chains and clocked by the tree
+                                (floorplan notes, section 8); ``make spares``
+                                lists each with its place and state
+Extraction                      the flow extracts the routed layouts as
+                                sign-off does, so that the ECO stage's hold
+                                repair and sign-off read the same parasitics
+Final revision's function       implicit RDPCM, ``eco/implicit_rdpcm.patch``
+                                on the final sources: slice record bit 5 and
+                                TU record bits 8, 6 and 4 of an intra CU
+Metal-only stage                ``make REVISION=final_metal metal`` builds the
+                                gates of ``eco/implicit_rdpcm.metal`` from free
+                                spares of the base layers, connects them and
+                                routes the changed nets only; 12 spares used
+Sign-off configuration          the metal-only revision's, with ``[frozen]``
+                                against the base layers' database and two
+                                planted layout faults (a moved spare, a spare
+                                on the wrong net)
+Views and pictures              ``views/final_metal/``; the placement picture
+                                marks the spares, and a picture shows the
+                                metal-only change
+=============================== ===============================================
+
+1.2 Sign-off
+------------
+
+The figures that moved were recorded first: the base revision's and the
+final base layers' by runs of the size, placement, routing, power and slack
+checks with ``--record`` (runs ``record_base_13`` and ``record_final_13``),
+and the metal-only revision's by a whole run with ``--record`` from an empty
+build folder (``record_final_metal_13``). The three layouts were then built
+from a clean checkout of commit 3ac8717 with an empty build folder beside
+the lock of the specification's limits and signed off by one command each
+with ``--release``, the base first and the metal-only revision last. The
+runs ended as below (``runs/release13.rst``).
+
+::
+
+   SIGNOFF PASS binarizer-base: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS binarizer-final: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS binarizer-final_metal: 32 passed; not applicable: antenna, levels
+
+Every own check that ``make signoff`` runs after the sign-off command passed
+in all three runs, the base's release floorplan check against release 1.0,
+the final base layers' frozen floorplan against the base, the spare lists
+and the three manifests among them. The metal-only revision's frozen check
+against the final base layers' database found 0 cells added, removed,
+resized or moved and 36 nets routed again, and its equivalence check
+proved the layout equal to the synthesized final RTL with implicit RDPCM.
+
+1.3 Figures
+-----------
+
+The main figures of the release runs are given below beside those of
+release 1.2. The README gives the full table of targets.
+
+==================================== ============ ============ ============ ============ ============
+Figure                               Base 1.2     Base 1.3     Final 1.2    Final base   Final metal
+                                                                            layers 1.3   1.3
+==================================== ============ ============ ============ ============ ============
+Cells after synthesis                41,351       41,351       44,361       44,361       44,391
+Starting utilization                 51.2%        51.2%        53.8%        53.8%        53.8%
+Spare cells, used                    -            969, 0       -            969, 0       969, 12
+Cell area, placed and routed         8,343 um2    8,432 um2    8,817 um2    8,961 um2    8,961 um2
+Setup slack, every corner            +83.1 ps     +90.1 ps     +84.4 ps     +57.8 ps     +57.8 ps
+Hold slack, every corner             +11.2 ps     +11.0 ps     +8.2 ps      +6.3 ps      +6.3 ps
+Hold buffers                         5,063        4,927        5,229        6,606        6,606
+Clock skew, SS                       40.1 ps      42.7 ps      44.7 ps      29.6 ps      29.5 ps
+Port-register offset, SS             19.2 ps      24.3 ps      19.8 ps      11.0 ps      10.9 ps
+Static IR drop, worst rail           1.48%        1.47%        1.49%        1.55%        1.55%
+Power, sign-off (estimate)           97.0 mW      97.5 mW      97.8 mW      98.2 mW      98.2 mW
+Power, macros at specification's     51.1 mW      51.6 mW      51.9 mW      52.3 mW      52.3 mW
+Workload, 4x4 phase, cycles          58,378       58,378       55,281       55,281       55,281
+==================================== ============ ============ ============ ============ ============
+
+1.4 Open items
+--------------
+
+Release 1.3 leaves open the items of section 4 of the README. Its own power
+bar, release 1.2's power plus the spares' own 0.13 mW, is not met: the base
+revision stands 0.34 mW over it and the final base layers 0.25 mW, from the
+clock tree that the tree builder made on the placement with spares
+(``runs/spares_release13.rst``). The final base layers took 6,606 hold
+buffers against 5,229 in release 1.2, most of the rise on scan inputs and
+register inputs in the ECO stage's repair, and the base revision's skew
+stays over the tree's own target of 30 ps. The final revision's skew fell
+to 29.6 ps and its setup slack to +57.8 ps, which meets the bar of +50 ps.
+
+1.5 Rebuilding release 1.2
+--------------------------
+
+Release 1.2 stays buildable from commit b2b3be0, whose sources, views and
+manifests are those of that release: ``git checkout b2b3be0``, then ``make
+signoff SIGNOFF_FLAGS=--release`` and ``make signoff REVISION=final
+SIGNOFF_FLAGS=--release``. Its final revision is ``REVISION=final`` of that
+commit, without spare cells and without implicit RDPCM; at this release,
+``make REVISION=final`` builds release 1.2's final function with the spare
+cells, as the base layers of the metal-only change.
+
+2. Release 1.2
 ==============
 
 Release 1.2 is commit b2b3be0. It holds both revisions in release 1.0's
@@ -20,7 +150,7 @@ with sign-off, and lowers the static drop of both revisions
 (``runs/area_release12.rst``, ``runs/hold_release12.rst``,
 ``runs/clock_release12.rst``, ``runs/drop_release12.rst``).
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes from release 1.1 are listed below.
@@ -49,7 +179,7 @@ Clock tree                      clock gates copied into their registers'
 Placement picture               draws the standard cells
 =============================== ===============================================
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 Both revisions were signed off with ``--record`` for the figures that moved,
@@ -74,7 +204,7 @@ point, in the channel between the record store's macro columns. Commit
 b2b3be0 moves such clock drivers onto their rails' feeds, and is the
 release (``runs/drop_release12.rst``).
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The main figures of the release runs are given below beside those of
@@ -97,7 +227,7 @@ Power, macros at specification's     51.9 mW      51.1 mW      52.7 mW      51.9
 Workload, 4x4 phase, cycles          58,378       58,378       55,281       55,281
 ==================================== ============ ============ ============ ============
 
-1.4 Open items
+2.4 Open items
 --------------
 
 Release 1.2 leaves open the items of section 4 of the README. The clock skew
@@ -109,14 +239,14 @@ skew (44.7 ps against 32.4 ps), port-register offset (19.8 ps against
 getting worse (setup, hold, drop, power, coverage, mutants, faults and the
 workloads' phases), and each of those is equal or better in both revisions.
 
-1.5 Rebuilding release 1.1
+2.5 Rebuilding release 1.1
 --------------------------
 
 Release 1.1 stays buildable from commit d1d0e72, whose sources, views and
 manifests are those of that release: ``git checkout d1d0e72`` and then the
-two commands of section 3.5.
+two commands of section 4.5.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 is commit d1d0e72. It holds both revisions in release 1.0's
@@ -128,7 +258,7 @@ holds allow 55,287, and the base RTL lost the same cycles on such streams
 (``runs/throughput_final.rst``). Release 1.1 removes those losses
 (``runs/throughput_release11.rst``, specification sections 2.3, 8 and 9).
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes from release 1.0 are listed below.
@@ -153,7 +283,7 @@ Checks                          the base layout is held to release 1.0's
                                 (``make check-release-floorplan``)
 =============================== ===============================================
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 Each revision was built from a clean checkout of commit d1d0e72 with an empty
@@ -169,7 +299,7 @@ Every own check that ``make signoff`` runs after the sign-off command passed
 in both runs, the release floorplan check of the base and the manifests
 among them.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The main figures of the release runs are given below beside those of
@@ -192,7 +322,7 @@ Power, macros at specification's     51.4 mW      51.9 mW      51.5 mW      52.7
 Context-coded bins at the coder port 1,800.2 M/s  1,800.2 M/s  1,800.2 M/s  1,800.2 M/s
 ==================================== ============ ============ ============ ============
 
-2.4 Open items
+3.4 Open items
 --------------
 
 Release 1.1 leaves open the items of section 4 of the README. The rate is
@@ -200,14 +330,14 @@ held to its bound on the two workloads' streams alone, the base's starting
 utilization is 53.5% against the 51% at which the outline was fixed, and the
 setup slack of both revisions is lower than in release 1.0.
 
-2.5 Rebuilding release 1.0
+3.5 Rebuilding release 1.0
 --------------------------
 
 Release 1.0 stays buildable from commit 3b81103, whose sources, views and
 manifests are those of that release: ``git checkout 3b81103`` and then the
-two commands of section 3.5.
+two commands of section 4.5.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 is commit 3b81103. It holds both revisions of the block in one
@@ -227,7 +357,7 @@ final     the base sources with            ``signoff/binarizer.toml``     releas
                                            ``binarizer-final.toml``
 ========= ================================ ============================== ==============
 
-3.1 Sign-off
+4.1 Sign-off
 ------------
 
 The two release runs ended as below (``runs/release.rst``).
@@ -243,7 +373,7 @@ synthesized, placed and routed netlists, the scan flush of the placed and
 routed netlists, the SLVT share, the floorplan check, for the final revision
 the frozen floorplan against the base, and the release manifest.
 
-3.2 Hand-off
+4.2 Hand-off
 ------------
 
 The hand-off of each revision is listed below. The views that are not
@@ -268,7 +398,7 @@ Run records                     ``runs/``
 Integration notes               ``doc/integration.rst``
 =============================== ============================================
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The main figures of the release runs are given below. The README gives the
@@ -287,7 +417,7 @@ Cells after synthesis                45,893             49,273
 Context-coded bins at the coder port 1,800.2 M/s        1,800.2 M/s
 ==================================== ================== ===================
 
-3.4 Open items
+4.4 Open items
 --------------
 
 Release 1.0 leaves open the items of section 4 of the README. The main one
@@ -295,7 +425,7 @@ is the sustained beat rate on streams of 4x4 blocks, which falls about 22%
 short of a beat a cycle in the final revision's range-extension workload
 (``runs/throughput_final.rst``).
 
-3.5 Rebuilding a revision
+4.5 Rebuilding a revision
 -------------------------
 
 A revision is rebuilt and checked against its manifest from a clean

@@ -85,3 +85,6 @@ metal_faults,9c7524c,sign-off --only faults,-,-,-,-,-,-,-,metal_release13.rst,fi
 record_base_13,0bfdd72,sign-off --record --only size placement routing power slack,90.1,0.0,11.0,0,-,8432.4,0.5120,spares_release13.rst,base with 969 spare cells; figures written to runs/signoff.csv; power 97.49 mW over the 97.15 mW bar
 record_final_13,3451c6f,sign-off --record --only size placement routing power slack,57.8,0.0,6.3,0,-,8960.7,0.5383,spares_release13.rst,final base layers with 969 spare cells; figures written to runs/signoff.csv; power 98.17 mW over the bar of about 97.92 mW; 6600 hold buffers; flow skew 29.7 ps
 record_final_metal_13,7304bb1,sign-off --record,57.8,0.0,6.3,0,0,8960.7,0.5383,metal_release13.rst,final_metal whole run from an empty build folder: SIGNOFF PASS (31 passed); frozen 0 cells added removed resized or moved and 36 nets rerouted; 7 of 7 faults; drop 1.55%; skew 29.5 ps; power 98.17 mW; all own checks and the manifest pass
+release_base_13,3ac8717,sign-off --release,90.1,0.0,11.0,0,0,8432.4,0.5120,release13.rst,SIGNOFF PASS under --release from a clean clone beside the lock (31 passed); record 19 of 19; 4 of 4 faults caught; skew 42.7 ps; power 97.49 mW over the 97.15 mW bar; drop 1.47%; all own checks pass; release 1.3
+release_final_13,3ac8717,sign-off --release,57.8,0.0,6.3,0,0,8960.7,0.5383,release13.rst,final base layers: SIGNOFF PASS under --release from a clean clone beside the lock (32 passed); record 19 of 19; 7 of 7 faults caught; skew 29.6 ps; power 98.17 mW over the bar of about 97.92 mW; drop 1.55%; 6606 hold buffers; all own checks pass; release 1.3
+release_final_metal_13,3ac8717,sign-off --release,57.8,0.0,6.3,0,0,8960.7,0.5383,release13.rst,final revision in metal: SIGNOFF PASS under --release from a clean clone beside the lock (32 passed); record 19 of 19; 7 of 7 faults caught; frozen 0 cells added or moved and 36 nets; skew 29.5 ps; power 98.17 mW; drop 1.55%; all own checks pass; release 1.3
