@@ -60,6 +60,44 @@ floorplan against the base, the spare lists and the release manifests::
    spares: 969 cells in 57 groups, 12 used; nearest group within 31.5 um of every cell (Manhattan), 19.6 um for 99%
    MANIFEST PASS: 5 files equal to views/final_metal/manifest.sha256
 
+The metal-only revision's run printed these lines for its checks, in the
+order in which they ended (an excerpt of its log)::
+
+   PASS  rebuilt      8 of 8 items passed
+   PASS  lock         3 of 3 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  structure    6 of 6 items passed
+   PASS  design       14 of 14 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  crossings    3 of 3 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  macros       19 of 19 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  power        3 of 3 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          20 of 20 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed
+   PASS  faults       7 of 7 items passed
+   PASS  record       19 of 19 items passed
+
 The record check found every main figure of each run within 2% of
 ``runs/signoff.csv`` (19 of 19 items in each of the three). The faults check
 saw 4 of 4 planted faults caught in the base, 7 of 7 in the final base
