@@ -504,11 +504,13 @@ module binarizer_tb;
       reset_release = edge_index;
     end
 
-    // The outputs fall after the fourth edge that samples rst_n low and the
-    // ready outputs rise after the fourth edge that samples it high.
-    window_low = edge_index >= reset_start + 4 && (in_reset || edge_index <= reset_release + 3);
+    // The outputs fall after the third edge that samples rst_n low, where the
+    // internal reset takes effect, so that no transfer is taken while the
+    // logic behind a port is in reset. The ready outputs rise after the
+    // fourth edge that samples it high.
+    window_low = edge_index >= reset_start + 3 && (in_reset || edge_index <= reset_release + 3);
     first_live = !in_reset && released_once && edge_index == reset_release + 4;
-    live       = released_once && (in_reset ? edge_index <= reset_start + 3 : edge_index >= reset_release + 4);
+    live       = released_once && (in_reset ? edge_index <= reset_start + 2 : edge_index >= reset_release + 4);
 
     if (window_low) begin
       if (coef_ready !== 1'b0 || rec_ready !== 1'b0 || bin_valid !== 1'b0)
