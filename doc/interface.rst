@@ -518,11 +518,12 @@ sampled high at rising edge 1, the internal reset ends after edge 3,
 ``coef_ready`` and ``rec_ready`` rise after edge 4, and edge 5 is the first
 at which a transfer is accepted. If rst_n is first sampled low at edge 1, the
 internal reset takes effect at edge 3 and the ready and valid outputs are low
-after edge 4. rst_n must stay low for at least four rising edges.
+after edge 3, so no transfer is taken at edge 4 or later. rst_n must stay
+low for at least four rising edges.
 
-A beat taken at the coder port before the internal reset takes effect is a
-beat of the sequence, in order. Transfers accepted on the quantizer ports in
-that time are discarded with the rest of the partly written CTU. The first
+A beat taken at the coder port up to edge 3 is a beat of the sequence, in
+order. Transfers accepted on the quantizer ports up to edge 3 are discarded
+with the rest of the partly written CTU. The first
 access after a reset may be offered in the cycle after edge 3 and is taken
 at edge 5.
 

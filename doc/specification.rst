@@ -246,8 +246,11 @@ the restore
 
 ``rst_n`` passes through the two-stage ``reset_sync`` wrapper and one
 register stage for each unit, whose output is that unit's synchronous reset,
-because the kit's scan flip-flops have no reset pin. Reset timing is given in
-section 7 of the interface specification.
+because the kit's scan flip-flops have no reset pin. The three port
+handshake registers (``coef_ready``, ``rec_ready`` and ``bin_valid``) also
+clear on the wrapper's output, one edge before the unit registers, so that
+no port takes a transfer at the edge where the logic behind it is reset.
+Reset timing is given in section 7 of the interface specification.
 
 Every flip-flop is on a scan chain. Sixteen chains are stitched by placement,
 each from ``scan_in[i]`` to ``scan_out[i]``, of equal length within one flop,

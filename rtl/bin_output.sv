@@ -8,6 +8,7 @@ module bin_output
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_early,
   input  logic        scan_en,
 
   input  logic        coder_valid,
@@ -39,16 +40,21 @@ module bin_output
   assign out_free    = ~out_valid | bin_ready;
   assign skid_load   = take & ~out_free;
 
+  // rst_early leads rst by one edge
   always_ff @(posedge clk) begin
-    if (rst) begin
-      out_valid  <= 1'b0;
+    if (rst | rst_early)
+      out_valid <= 1'b0;
+    else if (out_free)
+      out_valid <= skid_valid | take;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
       skid_valid <= 1'b0;
-    end else if (out_free) begin
-      out_valid  <= skid_valid | take;
+    else if (out_free)
       skid_valid <= 1'b0;
-    end else if (take) begin
+    else if (take)
       skid_valid <= 1'b1;
-    end
   end
 
   // ==========================================================================

@@ -45,6 +45,7 @@ module binarizer
   // ==========================================================================
 
   logic rst_n_sync;
+  logic rst_early;
   logic rst_tile_store;
   logic rst_scan_reader;
   logic rst_significance_unit;
@@ -74,6 +75,12 @@ module binarizer
     rst_context_file      <= ~rst_n_sync;
     rst_bin_output        <= ~rst_n_sync;
   end
+
+  // The port handshake registers clear on the synchronizer's output, one
+  // edge ahead of the unit registers, so that no port takes a transfer at
+  // the edge where the logic behind it is reset. Their release still waits
+  // for the unit registers.
+  assign rst_early = ~rst_n_sync;
 
   assign scan_out = '0;
 
@@ -115,6 +122,7 @@ module binarizer
   tile_store u_tile_store (
     .clk             (clk),
     .rst             (rst_tile_store),
+    .rst_early       (rst_early),
     .scan_en         (scan_en),
     .coef_valid      (coef_valid),
     .coef_ready      (coef_ready),
@@ -206,6 +214,7 @@ module binarizer
   record_store u_record_store (
     .clk          (clk),
     .rst          (rst_record_store),
+    .rst_early    (rst_early),
     .scan_en      (scan_en),
     .rec_valid    (rec_valid),
     .rec_ready    (rec_ready),
@@ -279,6 +288,7 @@ module binarizer
   bin_output u_bin_output (
     .clk         (clk),
     .rst         (rst_bin_output),
+    .rst_early   (rst_early),
     .scan_en     (scan_en),
     .coder_valid (coder_valid),
     .coder_ready (coder_ready),

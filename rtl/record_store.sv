@@ -6,6 +6,7 @@
 module record_store (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_early,
   input  logic        scan_en,
 
   input  logic        rec_valid,
@@ -64,16 +65,22 @@ module record_store (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rec_ready_q <= 1'b0;
-      port_valid  <= 1'b0;
-      next_bank   <= 1'b0;
-      held        <= 2'b00;
+      port_valid <= 1'b0;
+      next_bank  <= 1'b0;
+      held       <= 2'b00;
     end else begin
-      rec_ready_q <= ~held_next[next_bank_next];
-      port_valid  <= transfer;
-      next_bank   <= next_bank_next;
-      held        <= held_next;
+      port_valid <= transfer;
+      next_bank  <= next_bank_next;
+      held       <= held_next;
     end
+  end
+
+  // rst_early leads rst by one edge
+  always_ff @(posedge clk) begin
+    if (rst | rst_early)
+      rec_ready_q <= 1'b0;
+    else
+      rec_ready_q <= ~held_next[next_bank_next];
   end
 
   always_ff @(posedge clk) begin

@@ -6,6 +6,7 @@
 module tile_store (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_early,
   input  logic         scan_en,
 
   // quantizer coefficients
@@ -97,13 +98,19 @@ module tile_store (
       full       <= 2'b00;
       write_bank <= 1'b0;
       read_bank  <= 1'b0;
-      ready      <= 1'b0;
     end else begin
       full       <= full_next;
       write_bank <= write_bank_next;
       read_bank  <= read_bank ^ store_release;
-      ready      <= ~full_next[write_bank_next];
     end
+  end
+
+  // rst_early leads rst by one edge
+  always_ff @(posedge clk) begin
+    if (rst | rst_early)
+      ready <= 1'b0;
+    else
+      ready <= ~full_next[write_bank_next];
   end
 
   assign store_full = full[read_bank];
