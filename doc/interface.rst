@@ -76,7 +76,9 @@ its ``coef_last`` still closes the bank. The 384 writes of a CTU take at least 3
 The store has two banks. The quantizer fills one bank while the other is
 read. ``coef_ready`` is low while the bank to be written next still holds an
 earlier CTU, and it rises in the cycle after the scan reader releases that
-bank.
+bank. The banks that hold CTU n are released only after the block has read
+CTU n from both ports, so the quantizer must write CTU n on each port
+without waiting for the other port to accept CTU n+2.
 
 3. Record port
 ==============
@@ -84,8 +86,9 @@ bank.
 The quantizer writes one CTU's records in bitstream order, with ``rec_last``
 on the last. A bank holds 512 records. Records past the 512th of a CTU are
 accepted and discarded. ``rec_ready`` follows the same two-bank rule as
-``coef_ready`` and is released when the CU sequencer has read the CTU's last
-record.
+``coef_ready``, including the bound on how far one port may run ahead of the
+other (section 2), and is released when the CU sequencer has read the CTU's
+last record.
 
 3.1 Record order
 ----------------
@@ -99,7 +102,8 @@ The records of one CTU come in this order:
    Cb and Cr when ``slice_sao_chroma_flag`` is set.
 4. For each CU in z-scan order, the CU record, then its PU records in
    partition order (none for a skipped or intra CU), each PU record followed
-   by an MVD record when it is bi-predicted and ``mvd_l1_zero_flag`` is clear,
+   by an MVD record when merge_flag is 0, inter_pred_idc is PRED_BI and
+   ``mvd_l1_zero_flag`` is clear,
    then one TU record for each luma transform block of the CU in z-scan
    order. A CU with ``rqt_root_cbf`` clear has no TU record.
 
@@ -113,7 +117,7 @@ inferred to have when it is not coded.
 -------------------------
 
 The slice record carries the configuration of a slice. Its fields are given
-below.
+below. Fields that the slice type does not code are ignored.
 
 ======= ============================================= =========================
 Bits    Field                                         Note
@@ -164,7 +168,9 @@ final revision ignores bit 5 in the same way.
 3.3 CTU record (type 2)
 -----------------------
 
-The CTU record gives the CTU's place and the events around it.
+The CTU record gives the CTU's place and the events around it. A picture
+holds at most 8,192 CTUs (7680x4320 holds 8,160), because
+slice_segment_address has 13 bits.
 
 ======= ============================== =======================================
 Bits    Field                          Note
@@ -443,6 +449,8 @@ final
 Because a beat is never closed for lack of input, the last beat of a CTU
 that ends neither a slice nor a subset (up to two context-coded and sixteen
 bypass bins) stays in the block until the first bins of the next CTU arrive.
+A last beat that already holds two context-coded or terminate bins and
+sixteen bypass bins leaves at once.
 
 At a wavefront save the beat before the save ends with the last bin of the
 saving CTU, and end_of_slice_segment_flag opens the next beat, which may also
@@ -472,7 +480,9 @@ Event                          Effect on the states
 ============================== =============================================
 Slice record                   initialized from slice_type, cabac_init_flag
                                and SliceQpY; snapshot invalid
-CTU record with tile_start     initialized; snapshot invalid
+CTU record with tile_start     initialized; snapshot invalid. A CTU record
+                               with both tile_start and row_start
+                               initializes the states once.
 CTU record with row_start and  restored from the snapshot when it is valid,
 entropy sync                   else initialized
 After a CTU with wpp_save,     saved to the snapshot; snapshot valid
@@ -535,4 +545,5 @@ the quantizer restarts both streams at the first record and the first group
 write of one and the same CTU, whatever either stream had reached before, and
 that first record is a slice record. A CTU whose groups were all written
 before the reset but whose records were not is therefore written again on
-both ports.
+both ports. The coder is reset with the block, and the first beat after a
+reset starts a new slice segment.
