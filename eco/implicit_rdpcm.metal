@@ -8,9 +8,9 @@
 # and @GATE.PIN the net on a pin of a spare that this change maps.
 
 # implicit_rdpcm_enabled, loaded from slice record bit 5 with the other slice
-# fields. net8604 and net4024 are those fields' load enable and its
-# complement, as they reach explicit_rdpcm_enabled's input.
-gate flag_next   AOI22x1_ASAP7_75t_R  A1=net8604 A2=eco_record_bit5_n B1=net4024 B2=@flag.QN Y=eco_implicit_rdpcm_next
+# fields. net4038 and net4039 are those fields' load enable and its
+# complement, as they reach skip_rotation's input.
+gate flag_next   AOI22x1_ASAP7_75t_R  A1=net4038 A2=eco_record_bit5_n B1=net4039 B2=@flag.QN Y=eco_implicit_rdpcm_next
 gate flag        SDFHx1_ASAP7_75t_R   D=eco_implicit_rdpcm_next
 
 # The record register stands in the record store's channel, about 100 um
@@ -23,19 +23,22 @@ gate bit5_buffer BUFx2_ASAP7_75t_R    A=u_cu_sequencer.rec\[5\]$_DFF_P_/QN Y=eco
 gate bit4_buffer BUFx2_ASAP7_75t_R    A=u_cu_sequencer.rec\[4\]$_DFF_P_/QN Y=eco_record_bit4_n near=u_cu_sequencer.rec\[4\]$_DFF_P_
 
 # The mode bit of the block's component: TU record bit 8 for luma, 6 for Cb
-# and 4 for Cr, taken inverted from the record register. net3352 and net3541
+# and 4 for Cr, taken inverted from the record register. net3405 and net3573
 # are the state decodes of Cb and Cr that the request register's component
-# bits load, so the terms stay off its late load enable.
-gate chroma_bit  AO22x1_ASAP7_75t_R   A1=net3352 A2=eco_record_bit6_n B1=net3541 B2=eco_record_bit4_n Y=eco_chroma_mode_n
-gate luma        NOR2x1_ASAP7_75t_R   A=net3352 B=net3541 Y=eco_luma
+# bits load, so the terms stay off its late load enable. They are taken at
+# their drivers beside the request logic, because the component bits stand
+# at the west end of the south band and their repeaters on that wire are
+# weak.
+gate chroma_bit  AO22x1_ASAP7_75t_R   A1=net3405 A2=eco_record_bit6_n B1=net3573 B2=eco_record_bit4_n Y=eco_chroma_mode_n
+gate luma        NOR2x1_ASAP7_75t_R   A=net3405 B=net3573 Y=eco_luma
 gate mode_bit_n  AO21x1_ASAP7_75t_R   A1=eco_luma A2=eco_record_bit8_n B=eco_chroma_mode_n Y=eco_mode_n
 
 # Sign hiding stays on unless the flag, an intra CU and a transform-skip block
-# meet the mode bit. _043766_ is the transform-skip value that the request
-# register loads, and _043764_ the sign_hiding register's value, which the
+# meet the mode bit. _043605_ is the transform-skip value that the request
+# register loads, and _043615_ the sign_hiding register's value, which the
 # request register takes in its luma and chroma branches through pin A3 of
-# _077435_.
+# _077380_.
 gate intra_flag  NOR2x1_ASAP7_75t_R   A=@flag.QN B=u_cu_sequencer.cu_intra$_DFFE_PP_/QN Y=eco_intra_flag
-gate intra_skip  NAND2x1_ASAP7_75t_R  A=eco_intra_flag B=_043766_ Y=eco_intra_skip_n
-gate hiding      OA21x2_ASAP7_75t_R   A1=eco_intra_skip_n A2=eco_mode_n B=_043764_ Y=eco_sign_hiding
-move _077435_/A3 eco_sign_hiding
+gate intra_skip  NAND2x1_ASAP7_75t_R  A=eco_intra_flag B=_043605_ Y=eco_intra_skip_n
+gate hiding      OA21x2_ASAP7_75t_R   A1=eco_intra_skip_n A2=eco_mode_n B=_043615_ Y=eco_sign_hiding
+move _077380_/A3 eco_sign_hiding
