@@ -88,3 +88,12 @@ record_final_metal_13,7304bb1,sign-off --record,57.8,0.0,6.3,0,0,8960.7,0.5383,m
 release_base_13,3ac8717,sign-off --release,90.1,0.0,11.0,0,0,8432.4,0.5120,release13.rst,SIGNOFF PASS under --release from a clean clone beside the lock (31 passed); record 19 of 19; 4 of 4 faults caught; skew 42.7 ps; power 97.49 mW over the 97.15 mW bar; drop 1.47%; all own checks pass; release 1.3
 release_final_13,3ac8717,sign-off --release,57.8,0.0,6.3,0,0,8960.7,0.5383,release13.rst,final base layers: SIGNOFF PASS under --release from a clean clone beside the lock (32 passed); record 19 of 19; 7 of 7 faults caught; skew 29.6 ps; power 98.17 mW over the bar of about 97.92 mW; drop 1.55%; 6606 hold buffers; all own checks pass; release 1.3
 release_final_metal_13,3ac8717,sign-off --release,57.8,0.0,6.3,0,0,8960.7,0.5383,release13.rst,final revision in metal: SIGNOFF PASS under --release from a clean clone beside the lock (32 passed); record 19 of 19; 7 of 7 faults caught; frozen 0 cells added or moved and 36 nets; skew 29.5 ps; power 98.17 mW; drop 1.55%; all own checks pass; release 1.3
+reset_before_base,daefd4d,sign-off --only bench,-,-,-,-,-,-,-,reset_release14.rst,base: both reset runs fail with coef_ready 1 rec_ready 1 bin_valid 1 at edge 4 after rst_n was sampled low; the other ten runs pass
+reset_before_final_metal,daefd4d,sign-off --only bench,-,-,-,-,-,-,-,reset_release14.rst,final_metal: both reset runs fail as in the base; the other ten runs pass
+reset_after_base,c006f68,sign-off --only design bench,-,-,-,-,-,-,-,reset_release14.rst,base: port handshake registers clear on the synchronizer output; all twelve bench runs pass
+reset_after_final_metal,c006f68,sign-off --only design bench,-,-,-,-,-,-,-,reset_release14.rst,final_metal: all twelve bench runs pass
+metal_first_14,c006f68,metal-only stage,-258.9,-258.9,6.6,-,-,8807.3,0.5382,reset_release14.rst,flow report; the Cb and Cr decodes taken at the component bits' INVx1 repeaters 165 um away broke setup at request_q[10] and five slews; decodes taken at their drivers in e164a57
+record_base_14,e164a57,sign-off --record --only size placement routing power slack constrained exceptions sdc,56.8,0.0,8.0,0,-,8585.3,0.5126,reset_release14.rst,base with the reset fix from a new run of the flow; figures written to runs/signoff.csv; power 97.45 mW
+record_final_14,e164a57,sign-off --record --only size placement routing power slack constrained exceptions sdc,50.7,0.0,6.6,0,-,8807.3,0.5382,reset_release14.rst,final base layers with the reset fix from a new run of the flow; figures written to runs/signoff.csv; power 97.98 mW
+record_final_metal_14,e164a57,sign-off --record --only logic placement routing power slack electrical constrained exceptions sdc,50.7,0.0,6.6,0,-,8807.3,0.5382,reset_release14.rst,final_metal remapped: equivalence and frozen pass with 0 cells added removed resized or moved and 37 nets rerouted; figures written to runs/signoff.csv; power 97.98 mW
+faults_final_metal_14,e164a57,sign-off --only faults,-,-,-,-,-,-,-,reset_release14.rst,final_metal 7 of 7 with the wrong-net fault moved to the new sign-hiding net _043615_

@@ -59,7 +59,7 @@ needs = ["build/final/final/binarizer.def", "build/final_metal/final/binarizer.d
 
 [[fault]]
 name  = "metal_spare_wrong_net"
-build = "python3 tests/faults/spare_fault.py --def build/final_metal/final/binarizer.def --mapping build/final_metal/route/metal_mapping.txt --gate intra_skip --pin B --to-net _043764_"
+build = "python3 tests/faults/spare_fault.py --def build/final_metal/final/binarizer.def --mapping build/final_metal/route/metal_mapping.txt --gate intra_skip --pin B --to-net _043615_"
 fails = "equiv"
 needs = ["build/final_metal/synth/binarizer.v", "build/final_metal/final/binarizer.def", "build/final_metal/route/metal_mapping.txt"]
 
