@@ -204,9 +204,9 @@ because the tree delays the capture at the port registers.
 
 Both edges of ``rst_n`` pass through the two plain clocked stages of the
 ``reset_sync`` wrapper and then the unit reset registers, so assertion is
-synchronous and needs a running clock. With the clock stopped nothing is
-reset, and the outputs are defined only after the edges that section 7 of
-the interface specification gives. The constraints bound the wire from ``rst_n`` to the
+synchronous, needs a running clock and takes effect at the edges that
+section 7 of the interface specification gives. With the clock stopped
+nothing is reset, and the outputs are defined only after those edges. The constraints bound the wire from ``rst_n`` to the
 synchronizer's first stage to 500 ps and check no hold on it, so the models
 give ``rst_n`` a setup arc and no hold arc.
 
