@@ -167,4 +167,14 @@ R35   Release 1.3: the final base layers took 6,606 hold   medium   None yet; th
       buffers against 5,229 in release 1.2, most of the             recorded                                        ``runs/record_tables_13.rst``
       rise on scan and register inputs in the ECO
       stage's repair
+R36   Release 1.4: the port handshake registers cleared on high     coef_ready, rec_ready and bin_valid also clear  Bench runs reset and reset with seed 4: failed
+      their unit's reset register, so each port could take          on the reset synchronizer's output, one edge    at edge 4 before the fix (runs
+      a transfer at the fourth edge after rst_n was                 ahead of the unit registers; release timing is  reset_before_base and
+      sampled low, one edge after the internal reset took           unchanged (interface 7)                         reset_before_final_metal), pass after
+      effect
+R37   Release 1.4: a new run of the flow renumbers the     medium   Each net is found again by its function in the  Run metal_first_14: -258.9 ps; run
+      nets that the metal-only change names, and the first          routed netlist; the decodes are taken at their  record_final_metal_14: equivalence and frozen
+      mapping on the new base layers took the Cb and Cr             drivers beside the request logic                pass, 0 cells added or moved, 37 nets rerouted
+      decodes at weak repeaters 165 um away and missed
+      setup by 258.9 ps
 ===== ==================================================== ======== =============================================== ===============================================

@@ -85,7 +85,7 @@ Channel rows        1,991 um2    5.454 x (3 x 93.696 + 84.0)
 
 .. figure:: images/placed.png
 
-   The base revision's placement of release 1.3, drawn by ``make picture``
+   The base revision's placement of release 1.4, drawn by ``make picture``
    from the placed DEF, with the standard cells in grey, the macros in blue
    and the spare cells in red (section 8).
 
@@ -395,7 +395,7 @@ layers with its frozen check, and to the resynthesized RTL by equivalence
 .. figure:: images/metal_change.png
 
    The metal-only change of the final revision, drawn by ``make
-   REVISION=final_metal doc/images/metal_change.png``: the eight spares that
+   REVISION=final_metal doc/images/metal_change.png``: the twelve spares that
    it uses in red and the wiring of the nets that it routed again in colour,
    over the cells in grey and the macros in blue.
 

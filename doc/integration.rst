@@ -15,7 +15,7 @@ one reset, sixteen scan chains and three valid/ready interfaces on its south
 edge. ``make views`` builds its views from the routed database of the
 revision (``REVISION=base`` by default, ``REVISION=final`` for the final
 revision's base layers and ``REVISION=final_metal`` for the final revision
-after its metal-only change, which is the final revision of release 1.3)
+after its metal-only change, which is the final revision of release 1.4)
 into ``build/REVISION/views/`` and checks them. A view is written
 again whenever the routed database, the view script or the constraints
 change. The views are listed below.
@@ -144,15 +144,14 @@ The figures of record are given below.
 =========== ============================ ============== ======================
 Layout      Run                          Worst rail     Share used
 =========== ============================ ============== ======================
-base        ``release_base_13``          10.3 mV, 1.47% 73% of 2.0%
-final       ``release_final_13``         10.8 mV, 1.55% 77% of 2.0%
-final_metal ``release_final_metal_13``   10.8 mV, 1.55% 77% of 2.0%
+base        ``release_base_14``          10.1 mV, 1.44% 72% of 2.0%
+final       ``release_final_14``         10.5 mV, 1.49% 75% of 2.0%
+final_metal ``release_final_metal_14``   10.5 mV, 1.49% 75% of 2.0%
 =========== ============================ ============== ======================
 
 All rest on typical-only SRAM views and are estimates. The final
 revision's figures are taken over the range-extension phase of its
-workload. The rise from release 1.2's 1.49% in the final revision follows
-its higher power (section 10).
+workload.
 
 5. Clocking
 ===========
@@ -161,9 +160,9 @@ The block has one clock pin, ``clk``, which carries ``core_clk`` (1.111 ns)
 in the functional mode and ``scan_clk`` (10 ns) in scan shift. The clock tree
 lies inside the block and starts at ``clk``. It reaches every flip-flop, the
 clock gates and the 18 SRAM macros (section 6 of ``doc/floorplan.rst``).
-The mean insertion delay at SS is given in the run records (276 ps in the
-base revision, 295 ps in the final base layers and 295 ps in the final
-revision at sign-off, ``runs/release13.rst``).
+The mean insertion delay at SS is given in the run records (291 ps in the
+base revision, 309 ps in the final base layers and 309 ps in the final
+revision at sign-off, ``runs/release14.rst``).
 
 The port budgets of the specification count from the mean clock arrival at
 the port registers, not from ``clk``. The written SDC files express this by
@@ -188,12 +187,12 @@ outputs.
 ============================= =========== ================ ================ ================
 Figure                        Revision    SS               FF               TT
 ============================= =========== ================ ================ ================
-Clock tree path, min to max   base        242.9 to 298.6   149.2 to 183.5   183.2 to 222.2
-Clock tree path, min to max   final       265.1 to 310.6   172.8 to 205.5   205.9 to 243.4
-Clock tree path, min to max   final_metal 265.1 to 310.5   172.8 to 205.5   205.9 to 243.4
-Clock to output               base        382.7 to 615.9   217.9 to 350.8   277.4 to 444.5
-Clock to output               final       394.6 to 625.4   234.5 to 362.0   292.2 to 457.6
-Clock to output               final_metal 394.6 to 625.4   234.5 to 362.0   292.2 to 457.6
+Clock tree path, min to max   base        259.1 to 310.9   161.1 to 194.3   197.0 to 236.3
+Clock tree path, min to max   final       256.3 to 305.1   164.0 to 191.7   198.1 to 232.9
+Clock tree path, min to max   final_metal 256.3 to 305.1   164.0 to 191.7   198.1 to 232.9
+Clock to output               base        403.7 to 692.3   233.0 to 384.6   294.4 to 495.2
+Clock to output               final       394.4 to 622.3   235.2 to 362.4   292.9 to 460.3
+Clock to output               final_metal 394.4 to 622.3   235.2 to 362.4   292.9 to 460.3
 ============================= =========== ================ ================ ================
 
 All figures are in ps. Every data input needs hold after the edge at ``clk``,
@@ -334,26 +333,26 @@ below.
 Part                     Base, mW   Final base  Final
                                     layers, mW  (metal), mW
 ======================== ========== =========== ===========
-Clock tree and gates     3.94       4.51        4.51
-Registers                3.22       3.31        3.31
-Logic                    2.42       2.44        2.44
-Standard cells           9.58       10.26       10.26
+Clock tree and gates     3.80       4.32        4.32
+Registers                3.20       3.32        3.32
+Logic                    2.53       2.43        2.43
+Standard cells           9.54       10.07       10.07
 SRAM macros              42.00      42.00       42.00
-Block                    51.58      52.26       52.26
+Block                    51.54      52.07       52.07
 ======================== ========== =========== ===========
 
-The figures come from the release runs of release 1.3, commit 3ac8717
-(``runs/release13.rst``). Release 1.2's were 51.11 mW in the base and
+The figures come from the release runs of release 1.4, commit f3583be
+(``runs/release14.rst``). Release 1.2's were 51.11 mW in the base and
 51.89 mW in the final; the rise lies mostly in the clock tree, which the
 tree builder made otherwise on the placement with spare cells, and the
 spare cells' own share is 0.13 mW.
 The standard cells' figure is the sign-off power less the macro power of its
 instance table (``power/instances.tsv``). The chip carries two instances, so
-the binarizers take about 103 mW together in the base revision and 105 mW
+the binarizers take about 103 mW together in the base revision and 104 mW
 in the final. The hold buffers are part of the
-logic figure and take 0.071 mW in the base revision and 0.088 mW in the final.
+logic figure and take 0.074 mW in the base revision and 0.057 mW in the final.
 
-The sign-off power of record (97.5 mW in the base and 98.2 mW in the final)
+The sign-off power of record (97.4 mW in the base and 98.0 mW in the final)
 charges every macro
 its Liberty power of about 2.55 mW as well as the specification's figure, so
 it is 45.9 mW above this budget. The static drop of record is computed at

@@ -7,7 +7,111 @@
 Binarizer releases
 ==================
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 is commit f3583be. It fixes the reset of the three port
+handshake registers (``coef_ready``, ``rec_ready`` and ``bin_valid``), which
+cleared one edge after the internal reset took effect, so that each port
+could take a transfer at the fourth edge after ``rst_n`` was sampled low.
+They now clear on the reset synchronizer's output as well, and fall after
+the third edge (interface specification section 7). Release timing is
+unchanged. The fix changes base RTL under all three layouts of release 1.3,
+so the base revision and the final revision's base layers were built again
+by the flow of release 1.3, with its settings and spare-cell plan, and
+implicit RDPCM was mapped again onto the new base layers' spare cells as a
+metal-only change (``runs/reset_release14.rst``).
+
+1.1 Changes
+-----------
+
+The changes from release 1.3 are listed below.
+
+=============================== ===============================================
+Part                            Change
+=============================== ===============================================
+RTL                             the tile store's ready, the record store's
+                                ``rec_ready`` and the output stage's
+                                ``out_valid`` registers also clear on the
+                                reset synchronizer's output
+Testbench                       the reset monitor requires the three outputs
+                                low after the third edge that samples
+                                ``rst_n`` low
+Layouts                         the base revision and the final base layers
+                                from new runs of the flow; the ECO stage found
+                                nothing to repair in either
+Metal-only change               ``eco/implicit_rdpcm.metal`` names the new
+                                base layers' nets; 12 spares used, 32 nets
+                                routed again
+Documents                       interface specification sections 2, 3, 3.1,
+                                3.2, 3.3, 4.1, 5 and 7, integration notes
+                                section 6
+=============================== ===============================================
+
+1.2 Sign-off
+------------
+
+The figures that moved were recorded first by runs of the size, placement,
+routing, power, slack and constraint checks with ``--record`` (runs
+``record_base_14``, ``record_final_14`` and ``record_final_metal_14``, the
+last with the logic and electrical checks as well). The three layouts were
+then built from a clean checkout of commit f3583be with an empty build
+folder beside the lock of the specification's limits and signed off by one
+command each with ``--release``, the base first and the metal-only revision
+last. The runs ended as below (``runs/release14.rst``).
+
+::
+
+   SIGNOFF PASS binarizer-base: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS binarizer-final: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS binarizer-final_metal: 32 passed; not applicable: antenna, levels
+
+Every own check that ``make signoff`` runs after the sign-off command passed
+in all three runs. The metal-only revision's frozen check against the final
+base layers' database found 0 cells added, removed, resized or moved and 37
+nets routed again, and its equivalence check proved the layout equal to the
+synthesized final RTL with implicit RDPCM.
+
+1.3 Figures
+-----------
+
+The main figures of the release runs are given below beside those of
+release 1.3. The README gives the full table of targets.
+
+==================================== ============ ============ ============ ============ ============ ============
+Figure                               Base 1.3     Base 1.4     Final base   Final base   Final metal  Final metal
+                                                               layers 1.3   layers 1.4   1.3          1.4
+==================================== ============ ============ ============ ============ ============ ============
+Cells after synthesis                41,351       41,462       44,361       44,457       44,391       44,249
+Cell area, placed and routed         8,432 um2    8,585 um2    8,961 um2    8,807 um2    8,961 um2    8,807 um2
+Setup slack, every corner            +90.1 ps     +56.8 ps     +57.8 ps     +50.7 ps     +57.8 ps     +50.7 ps
+Hold slack, every corner             +11.0 ps     +8.0 ps      +6.3 ps      +6.6 ps      +6.3 ps      +6.6 ps
+Hold buffers                         4,927        5,131        6,606        4,178        6,606        4,178
+Clock skew, SS                       42.7 ps      34.7 ps      29.6 ps      35.1 ps      29.5 ps      35.1 ps
+Static IR drop, worst rail           1.47%        1.44%        1.55%        1.49%        1.55%        1.49%
+Power, sign-off (estimate)           97.5 mW      97.4 mW      98.2 mW      98.0 mW      98.2 mW      98.0 mW
+Power, macros at specification's     51.6 mW      51.5 mW      52.3 mW      52.1 mW      52.3 mW      52.1 mW
+==================================== ============ ============ ============ ============ ============ ============
+
+1.4 Open items
+--------------
+
+Release 1.4 leaves open the items of section 4 of the README. Release 1.3's
+power bar, release 1.2's power plus the spares' own 0.13 mW, is still
+missed, by 0.30 mW in the base revision and 0.06 mW in the final base
+layers. The clock skew of every layout stays over the tree's target of
+30 ps (34.7 ps and 35.1 ps).
+
+1.5 Rebuilding release 1.3
+--------------------------
+
+Release 1.3 stays buildable from commit 3ac8717, whose sources, views and
+manifests are those of that release: ``git checkout 3ac8717``, then ``make
+signoff SIGNOFF_FLAGS=--release`` with no ``REVISION=``, with
+``REVISION=final`` and with ``REVISION=final_metal``. Its reset lets each
+port take one transfer at the fourth edge after ``rst_n`` is sampled low.
+
+2. Release 1.3
 ==============
 
 Release 1.3 is commit 3ac8717. It places spare cells in both revisions'
@@ -25,7 +129,7 @@ layers (``REVISION=final``), which hold release 1.2's final function with the
 spare cells; and the final revision after the metal-only change
 (``REVISION=final_metal``), which is the final revision of this release.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes from release 1.2 are listed below.
@@ -61,7 +165,7 @@ Views and pictures              ``views/final_metal/``; the placement picture
                                 metal-only change
 =============================== ===============================================
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 The figures that moved were recorded first: the base revision's and the
@@ -88,7 +192,7 @@ against the final base layers' database found 0 cells added, removed,
 resized or moved and 36 nets routed again, and its equivalence check
 proved the layout equal to the synthesized final RTL with implicit RDPCM.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The main figures of the release runs are given below beside those of
@@ -113,7 +217,7 @@ Power, macros at specification's     51.1 mW      51.6 mW      51.9 mW      52.3
 Workload, 4x4 phase, cycles          58,378       58,378       55,281       55,281       55,281
 ==================================== ============ ============ ============ ============ ============
 
-1.4 Open items
+2.4 Open items
 --------------
 
 Release 1.3 leaves open the items of section 4 of the README. Its own power
@@ -126,7 +230,7 @@ register inputs in the ECO stage's repair, and the base revision's skew
 stays over the tree's own target of 30 ps. The final revision's skew fell
 to 29.6 ps and its setup slack to +57.8 ps, which meets the bar of +50 ps.
 
-1.5 Rebuilding release 1.2
+2.5 Rebuilding release 1.2
 --------------------------
 
 Release 1.2 stays buildable from commit b2b3be0, whose sources, views and
@@ -137,7 +241,7 @@ commit, without spare cells and without implicit RDPCM; at this release,
 ``make REVISION=final`` builds release 1.2's final function with the spare
 cells, as the base layers of the metal-only change.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 is commit b2b3be0. It holds both revisions in release 1.0's
@@ -150,7 +254,7 @@ with sign-off, and lowers the static drop of both revisions
 (``runs/area_release12.rst``, ``runs/hold_release12.rst``,
 ``runs/clock_release12.rst``, ``runs/drop_release12.rst``).
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes from release 1.1 are listed below.
@@ -179,7 +283,7 @@ Clock tree                      clock gates copied into their registers'
 Placement picture               draws the standard cells
 =============================== ===============================================
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 Both revisions were signed off with ``--record`` for the figures that moved,
@@ -204,7 +308,7 @@ point, in the channel between the record store's macro columns. Commit
 b2b3be0 moves such clock drivers onto their rails' feeds, and is the
 release (``runs/drop_release12.rst``).
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The main figures of the release runs are given below beside those of
@@ -227,7 +331,7 @@ Power, macros at specification's     51.9 mW      51.1 mW      52.7 mW      51.9
 Workload, 4x4 phase, cycles          58,378       58,378       55,281       55,281
 ==================================== ============ ============ ============ ============
 
-2.4 Open items
+3.4 Open items
 --------------
 
 Release 1.2 leaves open the items of section 4 of the README. The clock skew
@@ -239,14 +343,14 @@ skew (44.7 ps against 32.4 ps), port-register offset (19.8 ps against
 getting worse (setup, hold, drop, power, coverage, mutants, faults and the
 workloads' phases), and each of those is equal or better in both revisions.
 
-2.5 Rebuilding release 1.1
+3.5 Rebuilding release 1.1
 --------------------------
 
 Release 1.1 stays buildable from commit d1d0e72, whose sources, views and
 manifests are those of that release: ``git checkout d1d0e72`` and then the
 two commands of section 4.5.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 is commit d1d0e72. It holds both revisions in release 1.0's
@@ -258,7 +362,7 @@ holds allow 55,287, and the base RTL lost the same cycles on such streams
 (``runs/throughput_final.rst``). Release 1.1 removes those losses
 (``runs/throughput_release11.rst``, specification sections 2.3, 8 and 9).
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The changes from release 1.0 are listed below.
@@ -283,7 +387,7 @@ Checks                          the base layout is held to release 1.0's
                                 (``make check-release-floorplan``)
 =============================== ===============================================
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 Each revision was built from a clean checkout of commit d1d0e72 with an empty
@@ -299,7 +403,7 @@ Every own check that ``make signoff`` runs after the sign-off command passed
 in both runs, the release floorplan check of the base and the manifests
 among them.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The main figures of the release runs are given below beside those of
@@ -322,7 +426,7 @@ Power, macros at specification's     51.4 mW      51.9 mW      51.5 mW      52.7
 Context-coded bins at the coder port 1,800.2 M/s  1,800.2 M/s  1,800.2 M/s  1,800.2 M/s
 ==================================== ============ ============ ============ ============
 
-3.4 Open items
+4.4 Open items
 --------------
 
 Release 1.1 leaves open the items of section 4 of the README. The rate is
@@ -330,14 +434,14 @@ held to its bound on the two workloads' streams alone, the base's starting
 utilization is 53.5% against the 51% at which the outline was fixed, and the
 setup slack of both revisions is lower than in release 1.0.
 
-3.5 Rebuilding release 1.0
+4.5 Rebuilding release 1.0
 --------------------------
 
 Release 1.0 stays buildable from commit 3b81103, whose sources, views and
 manifests are those of that release: ``git checkout 3b81103`` and then the
 two commands of section 4.5.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 is commit 3b81103. It holds both revisions of the block in one
@@ -357,7 +461,7 @@ final     the base sources with            ``signoff/binarizer.toml``     releas
                                            ``binarizer-final.toml``
 ========= ================================ ============================== ==============
 
-4.1 Sign-off
+5.1 Sign-off
 ------------
 
 The two release runs ended as below (``runs/release.rst``).
@@ -373,7 +477,7 @@ synthesized, placed and routed netlists, the scan flush of the placed and
 routed netlists, the SLVT share, the floorplan check, for the final revision
 the frozen floorplan against the base, and the release manifest.
 
-4.2 Hand-off
+5.2 Hand-off
 ------------
 
 The hand-off of each revision is listed below. The views that are not
@@ -398,7 +502,7 @@ Run records                     ``runs/``
 Integration notes               ``doc/integration.rst``
 =============================== ============================================
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The main figures of the release runs are given below. The README gives the
@@ -417,7 +521,7 @@ Cells after synthesis                45,893             49,273
 Context-coded bins at the coder port 1,800.2 M/s        1,800.2 M/s
 ==================================== ================== ===================
 
-4.4 Open items
+5.4 Open items
 --------------
 
 Release 1.0 leaves open the items of section 4 of the README. The main one
@@ -425,7 +529,7 @@ is the sustained beat rate on streams of 4x4 blocks, which falls about 22%
 short of a beat a cycle in the final revision's range-extension workload
 (``runs/throughput_final.rst``).
 
-4.5 Rebuilding a revision
+5.5 Rebuilding a revision
 -------------------------
 
 A revision is rebuilt and checked against its manifest from a clean

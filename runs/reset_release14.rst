@@ -3,9 +3,9 @@
 .. Port registers cleared where the internal reset takes effect
 .. ----------------------------------------------------------------------------
 
-==========================================================
+===========================================================
 Run reset_release14: no transfer at the reset's fourth edge
-==========================================================
+===========================================================
 
 The testbench's reset monitor requires ``coef_ready``, ``rec_ready`` and
 ``bin_valid`` to be low after the third edge that samples ``rst_n`` low,
@@ -55,6 +55,15 @@ After the fix both reset runs pass on both revisions (``reset_after_base``,
 
 The base revision's bench, coverage and mutants and both final revisions'
 benches pass. The workloads' cycle counts are those of release 1.3.
+
+The four-state reset check's spoilt input tied off the output stage's own
+reset register and expected ``bin_valid`` to stay unknown. With the fix the
+output stage is cleared through ``rst_early`` as well, and its skid flag
+then loads 0 while the port is free, so the check passed that input in CI
+(``reset_unit_never_reset: the check passed a spoilt input``). The case now
+ties off the context file's reset register, whose unknown valid reaches
+``bin_valid`` through the output stage, and the check fails on it as
+expected (``bin_valid FAIL unknown``).
 
 3. Layouts
 ==========
@@ -109,3 +118,28 @@ Setup, func, SS                 +54.55 ps    +49.83 ps    +54.55 ps    +49.83 ps
 Hold, FF                        +6.25 ps     +6.62 ps     +6.26 ps     +6.62 ps
 Cells                           59,081       57,190       59,081       57,190
 =============================== ============ ============ ============ ============
+
+4. Sign-off
+===========
+
+The figures of the new layouts were recorded by runs ``record_base_14``,
+``record_final_14`` and ``record_final_metal_14``, and the three layouts
+then passed sign-off under ``--release`` from a clean checkout of commit
+f3583be (``runs/release14.rst``). The metal-only revision's frozen check
+found 0 cells added, removed, resized or moved and 37 nets routed again,
+five more than the stage routed, because the router moved neighbouring
+wires. Its equivalence check proved 54 of 54 outputs, 10,445 of 10,445
+registers and 3,591 of 3,591 macro inputs equal to the synthesized final
+RTL with implicit RDPCM. The wrong-net fault of that revision now moves the
+spare's input onto the new sign-hiding net (``_043615_``), and it and the
+other six planted faults were caught.
+
+5. Not done
+===========
+
+The fix was not made as a change in metal on the routed databases of
+release 1.3, because the base revision's RTL and its layout must stay
+buildable from the same sources by ``make``. The four-state reset check
+starts from unknown values with ``rst_n`` low and reads the outputs through
+the release, so the assertion in mid-traffic is checked by the bench's
+reset monitor alone.

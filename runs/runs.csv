@@ -97,3 +97,6 @@ record_base_14,e164a57,sign-off --record --only size placement routing power sla
 record_final_14,e164a57,sign-off --record --only size placement routing power slack constrained exceptions sdc,50.7,0.0,6.6,0,-,8807.3,0.5382,reset_release14.rst,final base layers with the reset fix from a new run of the flow; figures written to runs/signoff.csv; power 97.98 mW
 record_final_metal_14,e164a57,sign-off --record --only logic placement routing power slack electrical constrained exceptions sdc,50.7,0.0,6.6,0,-,8807.3,0.5382,reset_release14.rst,final_metal remapped: equivalence and frozen pass with 0 cells added removed resized or moved and 37 nets rerouted; figures written to runs/signoff.csv; power 97.98 mW
 faults_final_metal_14,e164a57,sign-off --only faults,-,-,-,-,-,-,-,reset_release14.rst,final_metal 7 of 7 with the wrong-net fault moved to the new sign-hiding net _043615_
+release_base_14,f3583be,sign-off --release,56.8,0.0,8.0,0,0,8585.3,0.5126,release14.rst,SIGNOFF PASS under --release from a clean clone beside the lock (31 passed); record 19 of 19; 4 of 4 faults caught; skew 34.7 ps; power 97.45 mW over the 97.15 mW bar of release 1.3; drop 1.44%; 5131 hold buffers; all own checks pass; release 1.4
+release_final_14,f3583be,sign-off --release,50.7,0.0,6.6,0,0,8807.3,0.5382,release14.rst,final base layers: SIGNOFF PASS under --release from a clean clone beside the lock (32 passed); record 19 of 19; 7 of 7 faults caught; skew 35.1 ps; power 97.98 mW over the bar of about 97.92 mW; drop 1.49%; 4178 hold buffers; all own checks pass; release 1.4
+release_final_metal_14,f3583be,sign-off --release,50.7,0.0,6.6,0,0,8807.3,0.5382,release14.rst,final revision in metal: SIGNOFF PASS under --release from a clean clone beside the lock (32 passed); record 19 of 19; 7 of 7 faults caught; frozen 0 cells added or moved and 37 nets; skew 35.1 ps; power 97.98 mW; drop 1.49%; all own checks pass; release 1.4
