@@ -533,9 +533,8 @@ low for at least four rising edges.
 
 A beat taken at the coder port up to edge 3 is a beat of the sequence, in
 order. Transfers accepted on the quantizer ports up to edge 3 are discarded
-with the rest of the partly written CTU. The first
-access after a reset may be offered in the cycle after edge 3 and is taken
-at edge 5.
+with the rest of the partly written CTU. The first access after a reset may
+be offered in the cycle after edge 3 of the release and is taken at edge 5.
 
 While the internal reset is active, ``coef_ready``, ``rec_ready`` and
 ``bin_valid`` are low. Reset empties both banks of both stores and every
