@@ -152,7 +152,9 @@ CI of commit 44c5201, which has the release's design, layouts and
 configuration, passed every stage but the test of the own checks on spoilt
 inputs: the four-state reset check passed the case that ties off the output
 stage's reset register, which the fix now clears through the synchronizer
-(``runs/reset_release14.rst``). Commit 900ec49 changes that case alone.
+(``runs/reset_release14.rst``). Commit 900ec49 changes that case alone, and
+CI of commit ece2837, which holds it and the documents of the release,
+passed all 12 stages with HOME unset (``ci: 12 passed, 0 failed``).
 
 4. Not run
 ==========
