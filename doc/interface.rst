@@ -76,9 +76,9 @@ its ``coef_last`` still closes the bank. The 384 writes of a CTU take at least 3
 The store has two banks. The quantizer fills one bank while the other is
 read. ``coef_ready`` is low while the bank to be written next still holds an
 earlier CTU, and it rises in the cycle after the scan reader releases that
-bank. The banks that hold CTU n are released only after the block has read
-CTU n from both ports, so the quantizer must write CTU n on each port
-without waiting for the other port to accept CTU n+2.
+bank. A bank can stay held until the block has read its CTU from both
+ports, so the quantizer must write CTU n on each port without waiting for
+the other port to accept CTU n+2.
 
 3. Record port
 ==============
